@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8403
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 5.0
+macro_mw.fakeram_256x64 = 3.0

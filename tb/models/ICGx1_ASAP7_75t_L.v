@@ -1,0 +1,19 @@
+// Behavioural model of the PDK's clock-gating cell, for the project's own simulations.
+module ICGx1_ASAP7_75t_L (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
