@@ -327,10 +327,13 @@ Table clear
 
 A clear writes every key and action word of every bank to zero, in 256
 cycles, and also empties the row caches, the pending writes, the re-export
-flags and the walk state, and drops an import in progress, which is returned
-on the export stream as rejected. ``req_ready`` and ``imp_ready`` are low
-from the cycle after the clearing CONFIG is accepted until the clear has
-finished. Operations accepted before the CONFIG complete against the old
+flags and the walk state, and drops every import in progress, which is
+returned on the export stream as rejected. ``req_ready`` is low from the
+cycle after the clearing CONFIG is accepted until the clear has finished.
+``imp_ready`` is low from at most 8 cycles after that acceptance until at
+most 310 cycles after it. Import records accepted in between wait in the
+import staging buffer and are hashed with the new key and mask after the
+clear. Operations accepted before the CONFIG complete against the old
 table. A clear takes at most 300 cycles from the CONFIG's acceptance to
 ``req_ready`` rising.
 
@@ -367,6 +370,8 @@ flagged rows only has the re-export pass alone.
   it. A way that is not valid is sent as a record with state NONE, so the
   host learns that an entry it holds from this row and way has gone.
 - Flags set after the re-export pass has passed a row stay for the next walk.
+  A full walk starts by clearing every flag, because its main pass reads
+  every row again.
 - Every walk ends with one end-of-walk record, which carries ``exp_last``,
   also when no other record was sent.
 
@@ -425,9 +430,11 @@ Export and import records have one format.
      - sequence number
 
 An end-of-walk record has zero in bits 191:0 apart from ``end_of_walk``, and
-its sequence number. A returned import record is the import record as
-received with ``reject`` set and bank, row and way of the bucket it was
-hashed to. On import, bits 255:176 are ignored.
+its sequence number. A returned import record keeps bits 175:0 and 255:193 of
+the import record as received, carries the bank and row of the bucket it was
+hashed to, way 0, and ``reject`` set, with bits 189, 191 and 192 clear. On
+import, bits 255:176 are ignored. A re-export record of a way that is not
+valid carries that way's words as read (state NONE).
 
 Import
 ------
