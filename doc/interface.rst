@@ -217,8 +217,12 @@ Age
 
 The time base ``now`` is a 12-bit count that advances by one every ``TICK``
 cycles and wraps. Every write of a key word by a WRITEBACK stamps it with
-``now``. The age of an entry is ``(now - stamp) mod 4096``. To avoid an idle
-entry wrapping round to look young, each bank scrubs its rows in free slots:
+``now``. The age of an entry is ``(now - stamp) mod 4096``. The time base is
+read a few cycles after a request is accepted, so a stamp or an age can
+differ by one tick from the value of ``now`` at the acceptance edge.
+
+To avoid an idle entry wrapping round to look young, each bank scrubs its
+rows in free slots:
 an entry found with an age above 2,048 has its stamp rewritten to
 ``now - 2048``, so its age reads 2,048 at that moment and grows from there.
 Ages on the import stream and the age threshold are capped at 2,048.
@@ -340,10 +344,14 @@ table. A clear takes at most 300 cycles from the CONFIG's acceptance to
 Reset
 -----
 
-``rst_n`` is the only reset. It must be held low for at least 4 cycles. While
-it is low, and until the table clear that follows it has finished,
-``req_ready`` and ``imp_ready`` are low, and ``rsp_valid``, ``exp_valid`` and
-``exp_last`` are low. The reset returns every register to its reset value,
+``rst_n`` is the only reset. It must be held low for at least 4 cycles. From
+the first edge that samples it low until the table clear that follows it has
+finished, ``req_ready`` and ``rsp_valid`` are low. A request transferred on
+that first edge is discarded and gets no response. The stream ports see the
+reset through the reset pipeline, so ``exp_valid``, ``exp_last`` and
+``imp_ready`` fall by the third edge after it. An import record transferred
+on those edges is dropped, and an export record taken on them is an ordinary
+record of the interrupted walk. The reset returns every register to its reset value,
 ends a walk without an end-of-walk record, drops all records in the staging
 buffers and all operations in flight, whose responses never appear. The
 clear after a reset takes at most 300 cycles from ``rst_n`` rising to
