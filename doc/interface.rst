@@ -334,10 +334,12 @@ cycles, and also empties the row caches, the pending writes, the re-export
 flags and the walk state, and drops every import in progress, which is
 returned on the export stream as rejected. ``req_ready`` is low from the
 cycle after the clearing CONFIG is accepted until the clear has finished.
-``imp_ready`` is low from at most 8 cycles after that acceptance until at
-most 310 cycles after it. Import records accepted in between wait in the
-import staging buffer and are hashed with the new key and mask after the
-clear. Operations accepted before the CONFIG complete against the old
+``imp_ready`` is low from at most 16 cycles after that acceptance until at
+most 320 cycles after it. Import records accepted in between, and those
+already waiting in the import staging buffer, are hashed with the new key
+and mask after the clear. A clear also ends the passed state of every row,
+so after a clear no row is flagged until a full walk has passed it, and only
+a full walk exports the new table. Operations accepted before the CONFIG complete against the old
 table. A clear takes at most 300 cycles from the CONFIG's acceptance to
 ``req_ready`` rising.
 
@@ -349,9 +351,11 @@ the first edge that samples it low until the table clear that follows it has
 finished, ``req_ready`` and ``rsp_valid`` are low. A request transferred on
 that first edge is discarded and gets no response. The stream ports see the
 reset through the reset pipeline, so ``exp_valid``, ``exp_last`` and
-``imp_ready`` fall by the third edge after it. An import record transferred
-on those edges is dropped, and an export record taken on them is an ordinary
-record of the interrupted walk. The reset returns every register to its reset value,
+``imp_ready`` are low after the fourth edge that samples ``rst_n`` low at
+the latest. An import record transferred on the edges before that is
+dropped, and an export record taken on them is an ordinary record of the
+interrupted walk. Import records still in the staging buffer are dropped
+too, and no end-of-import record follows them. The reset returns every register to its reset value,
 ends a walk without an end-of-walk record, drops all records in the staging
 buffers and all operations in flight, whose responses never appear. The
 clear after a reset takes at most 300 cycles from ``rst_n`` rising to

@@ -330,3 +330,38 @@ register, and keeps an insert request for that bank until it issues the
 insert read. It forwards ``cfg_*``, ``brsp_walk_done`` and the insert status
 pulses through registers, with the same number of stages on every path of one
 kind.
+
+Sizing
+------
+
+``WAYS`` is set from the first synthesis of each level, which ORFS ran with
+the LVT cells first and before scan (``make bank-synth`` and the like).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - cells at ``WAYS`` = 4
+     - area incl. macros (um2)
+   * - ``ftm_bank``
+     - 20,000
+     - 19,354
+     - 11,045
+   * - ``ftm_migrate``
+     - 20,000
+     - 10,415
+     - 4,649
+   * - ``ftm_top`` (partitions as black boxes)
+     - 12,500
+     - 10,138
+     - 1,339
+
+The bank is the only level whose size follows ``WAYS``. A trial yosys map of
+the bank gave 16,795 cells at four ways and 20,387 at five, so the ORFS count
+at five would be near 23,500. Four ways are nearest the planned 20,000, so we
+keep ``WAYS`` = 4, which also gives the 34 SRAMs of the plan (32 in the banks
+and two staging buffers). The migration partition and the top came out
+smaller than planned because neither holds wide state beyond the staging
+buffers and the crossbar registers, and no logic is added to reach a size.
+The placed total is about 98,000 cells before scan, clock tree and repair.
