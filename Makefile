@@ -1,0 +1,5 @@
+include flow/flow.mk
+
+.PHONY: place check
+place: bank-place migrate-place top-place
+check: bank-check migrate-check top-check

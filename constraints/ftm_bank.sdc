@@ -1,0 +1,55 @@
+set_cmd_units -time ps -capacitance fF
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK
+set period [dict get {func 840.3 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# MODE
+# scan_en switches every flop to its scan input and holds every clock gate
+# open, so each mode fixes it: 0 for functional capture, 1 for scan shift.
+# The implementation flow leaves it free, so that its net is buffered and
+# the shift paths get hold repair too.
+if {![info exists ::env(FTM_SCAN_ENABLE_FREE)]} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  # A free scan_en has no setup path at the functional period: it is
+  # constant in capture and has the shift period in shift.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their cells get 10% either way.
+foreach ram [get_lib_cells -quiet */fakeram*] {
+  set_timing_derate -cell_delay -early 0.90 $ram
+  set_timing_derate -cell_delay -late 1.10 $ram
+}
+
+# DRIVERS AND LOADS
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_load 8 $outputs
+# Timing views are written without the driver, because write_timing_model
+# adds the clock driver's delay to every arc.
+if {![info exists ::env(FTM_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# PORT BUDGETS
+# Every bank port is registered near its pin, and the top's wire on the
+# other side gets 40% of the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [dict get {func 336 shift 2000} $mode]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

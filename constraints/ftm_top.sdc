@@ -1,0 +1,77 @@
+set_cmd_units -time ps -capacitance fF
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK
+set period [dict get {func 840.3 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# MODE
+# scan_en switches every flop to its scan input and holds every clock gate
+# open, so each mode fixes it: 0 for functional capture, 1 for scan shift.
+# The implementation flow leaves it free, so that its net is buffered and
+# the shift paths get hold repair too.
+if {![info exists ::env(FTM_SCAN_ENABLE_FREE)]} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  # A free scan_en has no setup path at the functional period: it is
+  # constant in capture and has the shift period in shift.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# SRAM views are typical only, so their cells get 10% either way.
+foreach ram [get_lib_cells -quiet */fakeram*] {
+  set_timing_derate -cell_delay -early 0.90 $ram
+  set_timing_derate -cell_delay -late 1.10 $ram
+}
+
+# PORT GROUPS
+set flow_inputs [get_ports {req_valid req_data[*]}]
+set flow_outputs [get_ports {req_ready rsp_valid rsp_data[*]}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch -exact $flow_inputs $port] < 0} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {[lsearch -exact $flow_outputs $port] < 0} {
+    lappend outputs $port
+  }
+}
+
+# DRIVERS AND LOADS
+# The partitions' timing views carry no slew limit at their pins, so the
+# kit's 320 ps limit is set for every pin, and long crossbar wires get
+# buffered.
+set_max_transition 320 [current_design]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 8 $outputs
+set_load [dict get {func 4 shift 8} $mode] $flow_outputs
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Flow port to the match-action stage
+set flow_budget [dict get {func 295 shift 2000} $mode]
+set_input_delay {*}$outside -max $flow_budget $flow_inputs
+set_input_delay {*}$outside -min 0 $flow_inputs
+set_output_delay {*}$outside -max $flow_budget $flow_outputs
+set_output_delay {*}$outside -min 0 $flow_outputs
+
+# Streams, reset and scan
+set budget [dict get {func 420 shift 2000} $mode]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,39 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+open_stage 3_floorplan
+
+# MACRO QUERY
+set export_ram ""
+set import_ram ""
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+    continue
+  }
+  switch -glob -- [$inst getName] {
+    *export* { set export_ram $inst }
+    *import* { set import_ram $inst }
+  }
+}
+if {$export_ram eq "" || $import_ram eq ""} {
+  error "export or import staging macro not found"
+}
+
+# ENDS
+# The staging macros stand at the two ends, flush with the north edge, with
+# their pins turned inwards to the logic and the stream pins between them.
+set core [[block] getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set ram_width 33.25
+set ram_height 46.8
+set y [expr {$core_bottom + floor(($core_top - $ram_height - $core_bottom) / 0.27 + 1e-6) * 0.27}]
+
+place_macro -macro_name [$export_ram getName] -location [list $core_left $y] -orientation MY
+set x [expr {$core_left + floor(($core_right - $ram_width - $core_left) / 0.054) * 0.054}]
+place_macro -macro_name [$import_ram getName] -location [list $x $y] -orientation R0
+
+$export_ram setPlacementStatus FIRM
+$import_ram setPlacementStatus FIRM
+
+save_stage 4_macros

@@ -1,0 +1,28 @@
+# OUTLINE
+set utilization 0.54
+set die_height 54.0
+set core_margin 1.08
+
+# MACROS
+set macro_masters {fakeram7_64x256}
+set partition_views {}
+set macro_channel 10.0
+set macro_halo 2.0
+
+# PINS
+set stream_edge bottom
+set crossbar_edge top
+set pin_layers {M3 M5}
+
+# LAYERS
+set top_routing_layer M5
+set supply_pin_layer M5
+
+# PLACEMENT
+set place_density 0.65
+set scan_chains 8
+
+# CHECKS
+set pin_sides {exp_* bottom imp_* bottom * top}
+set macro_orientations {*export* MY *import* R0}
+set utilization_window {-2.0 6.0}
