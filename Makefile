@@ -3,3 +3,13 @@ include flow/flow.mk
 .PHONY: place check
 place: bank-place migrate-place top-place
 check: bank-check migrate-check top-check
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# FLOW CHECKS
+.PHONY: ci-flow
+ci-flow:
+	@BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) flow/ci_flow.sh

@@ -227,8 +227,9 @@ an entry found with an age above 2,048 has its stamp rewritten to
 ``now - 2048``, so its age reads 2,048 at that moment and grows from there.
 Ages on the import stream and the age threshold are capped at 2,048.
 
-The scrub visits every row of a bank within 256 scrub reads plus one write
-for each scrubbed entry, all in free slots. With ``TICK`` of 64 cycles or
+The scrub visits every row of a bank within 256 scrub reads plus, for each
+scrubbed entry, one write and one more read of its row, all in free slots. A
+way is scrubbed at most once while the scrub stays on its row. With ``TICK`` of 64 cycles or
 more and a bank that leaves one slot in four free, a full pass takes well
 under the 2,048 ticks that an entry needs to go from age 2,048 to a wrap.
 

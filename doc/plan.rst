@@ -365,3 +365,116 @@ and two staging buffers). The migration partition and the top came out
 smaller than planned because neither holds wide state beyond the staging
 buffers and the crossbar registers, and no logic is added to reach a size.
 The placed total is about 98,000 cells before scan, clock tree and repair.
+
+Floorplan
+---------
+
+The top outline is about 548 x 272 um, long edge south, so its aspect ratio
+is 2.0. Two banks stand on each side of an 80 um crossbar column, and the
+migration partition and the top's port region share the strip along the
+south edge.
+
+.. code-block:: none
+
+   +----------------+--------+----------------+
+   | u_bank2  (R0)  |        | u_bank3  (MY)  |
+   |        port -> | cross- | <- port        |
+   +----------------+  bar   +----------------+
+   | u_bank0  (R0)  | column | u_bank1  (MY)  |
+   |        port -> |        | <- port        |
+   +----------------+--------+----------------+
+   | top port region         | u_migrate      |
+   +-------------------------+----------------+
+     flow pins (match-action order)   export and import pins
+
+Partition outlines are derived by ``flow/scripts/floorplan.tcl`` from the
+scan netlist's cell and macro area and the utilization target, with the
+height fixed by the top's floorplan:
+
+- Bank. The scan netlist holds about 11,000 um2 of cells and macros, of
+  which 8,427 um2 are the eight macros (four 16.72 x 84 um key macros and
+  four 16.72 x 42 um action macros). At 52% and a core height of 97.8 um the
+  core is about 225 um wide, so the bank is about 227 x 100 um.
+- Migration partition. About 4,650 um2 at 54% and a 51.8 um core give about
+  178 x 54 um. Its two 33.25 x 46.8 um staging macros stand at its ends.
+- Top. Two banks and the column give 2 x 227 + 80 + 2 x 5.4 um of channel,
+  about 548 um. Two bank rows and the south strip give about 272 um.
+
+Channels between partitions are 5.4 um, inside the 10 um limit, and carry
+no cells beyond buffers.
+
+Inside a bank the macros stand in columns away from the port edge, with
+their pins (all on the macro's west edge, M4) facing the logic, key macros
+nearest the compare logic. A mirrored bank (``MY``) keeps that order towards
+the column. The partition's pins are on its port edge on M4 and M6.
+
+Pins
+----
+
+The top has about 860 signal pins on its 548 um south edge: 226 request,
+101 response, 259 export and 259 import pins, the clock, the reset and 17
+scan pins. On two layers (M5 and M7) that is one pin every 1.3 um a layer,
+against a track pitch below 0.1 um, so the edge has room for the match-action
+stage's order and for the stream pins under ``u_migrate``.
+
+A bank has about 570 signal pins on its 100 um port edge: 364 request and
+insert inputs, 21 configuration inputs, 189 response outputs and 6 status
+outputs, with clock, reset and scan. On M4 and M6 that is one pin every
+0.35 um a layer.
+
+The crossbar column carries about 1,700 wires between the port region and
+the four banks: four request buses of about 180 bits, the insert bus of 186
+bits to every bank, four response buses of 189 bits, and status. Its 80 um
+offer about 1,650 tracks on each vertical layer (M3, M5 and M7 at a pitch of
+about 0.048 to 0.064 um), about three times what it needs.
+
+Timing budgets
+--------------
+
+The period is 840.3 ps. Uncertainty takes 25 ps for setup, and every cell
+and net is derated 5% late and early, 10% on the SRAMs, whose views are
+typical only.
+
+- Stage 7 in the bank: the macro read takes 218 ps after the clock edge
+  (240 ps with its derate). That leaves about 550 ps for the cache mux, the
+  104-bit compare and the parity trees into the row register, about 20 gate
+  levels.
+- Partition ports: every crossbar, insert, configuration and status port of
+  a partition is registered near its pin. The top's wire on the other side
+  gets 40% of the period, 336 ps, outside the partition. The top's own
+  crossbar registers stand beside each bank's port edge, so that wire is
+  short and the 336 ps hold about 300 ps of buffered wire.
+- Migration partition streams: the top gives 420 ps outside its pins. The
+  top's own path from pin to partition adds about 60 ps, estimated for the
+  pins standing right above the partition, so those ports get 480 ps outside.
+  The figure will be replaced by the placed top's.
+- Far banks: a request leaves the top's stage-4 register in the column beside
+  the bank, so the wire from the port region to the column (up to about
+  450 um to the north banks) is taken in stage 3 to 4, which holds about
+  200 ps of buffered wire and the scheduler's logic.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk``. Mode ``func`` runs it at 840.3 ps with
+``scan_en`` held at 0. Mode ``shift`` runs it at 10 ns with ``scan_en`` held at
+1. The flow leaves ``scan_en`` free, so that its net is buffered and shift
+paths get hold repair. Clock gates are the kit's ICG with their test enable
+on ``scan_en``. Every flop is swapped for the kit's scan flop after synthesis
+and stitched into eight chains per level by location. The scan flop has only
+an inverted output, so every stage inverts the shifted data.
+
+The top's clock tree will drive each partition's ``clk`` pin and balance the
+partitions' own insertion delay, taken from their timing views, against the
+top's port and crossbar registers.
+
+Power
+-----
+
+The 3% static IR-drop limit is split as 2% for the top's grid (M8 and M9
+power straps over the whole die) and 1% inside each partition. The SRAM power
+for the IR analysis is 5 mW per 256x128, 3 mW per 256x64 and 4 mW per
+64x256 macro, 40 mW for the SRAMs of one bank and 8 mW for the staging
+buffers. Banks carry their grid up to M6 and the migration partition up to
+M5, with supply pins on those layers, and the top joins them from its own
+straps.

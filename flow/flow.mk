@@ -3,7 +3,8 @@ export NUM_CORES
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD = $(PROJECT_ROOT)/build
+BUILD ?= $(PROJECT_ROOT)/build
+export BUILD
 ORFS_WORK = $(BUILD)/flow/orfs
 RUN = nice $(PROJECT_ROOT)/flow/run_stage.sh
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
@@ -23,7 +24,7 @@ $(1)_NETLIST = $(ORFS_WORK)/results/asap7/$(2)/base/1_2_yosys.v
 $(1)_COMMON = $(SCRIPTS)/load.tcl $(PROJECT_ROOT)/flow/$(2)/settings.tcl $(PROJECT_ROOT)/constraints/$(2).sdc $$($(1)_VIEWS)
 $(1)_ENV = env LEVEL=$(2) NETLIST=$$($(1)_NETLIST)
 
-.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-macros $(1)-pins $(1)-taps $(1)-pdn $(1)-global-place $(1)-place $(1)-check
+.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-macros $(1)-pins $(1)-taps $(1)-pdn $(1)-global-place $(1)-place $(1)-check $(1)-gate $(1)-picture
 
 $(1)-synth:
 	@$(RUN) $$($(1)_DIR)/1_synth $$($(1)_NETLIST) \
@@ -73,6 +74,16 @@ $(1)-place: $(1)-global-place
 
 $(1)-check: $(1)-place
 	$$($(1)_ENV) $(OPENROAD) $(PROJECT_ROOT)/flow/check_floorplan.tcl
+
+$(1)-picture: $(1)-place
+	QT_QPA_PLATFORM=offscreen $$($(1)_ENV) nice $(OPENROAD) $(SCRIPTS)/picture.tcl > $$($(1)_DIR)/picture.log 2>&1
+
+# The gate always runs, since its verdict also rests on the SDC and the
+# test variables.
+$(1)-gate: $(1)-global-place
+	@$$($(1)_ENV) nice $(OPENROAD) $(SCRIPTS)/gate.tcl > $$($(1)_DIR)/gate.log 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL|GATE)' $$($(1)_DIR)/gate.log; \
+	  if [ $$$$status -ne 0 ]; then tail -5 $$($(1)_DIR)/gate.log; echo "gate: failed, see $$($(1)_DIR)/gate.log" >&2; exit 1; fi
 endef
 
 bank_FLOORPLAN = $(SCRIPTS)/floorplan.tcl

@@ -151,38 +151,37 @@ module ftm_bank
   assign brsp_clearing = clearing;
 
   // SLOT USE
-  logic                    lookup_op;
-  logic                    flow_read;
-  logic                    writeback;
-  logic                    free_slot;
-  logic                    walk_slot;
-  logic                    walk_read;
-  logic                    idle_slot;
-  logic                    pending_write;
-  logic                    scrub_read;
-  logic                    table_read;
-  logic                    table_write;
-  logic                    update_valid;
-  logic                    scrub_busy;
-  logic                    pending_valid;
-  logic                    pending_insert;
-  logic [ROW_BITS-1:0]     pending_row;
-  logic [WAY_BITS-1:0]     pending_way;
-  logic [KEY_BITS-1:0]     pending_key;
-  logic [STATE_BITS-1:0]   pending_state;
-  logic [STAMP_BITS-1:0]   pending_stamp;
-  logic [ACTION_BITS-1:0]  pending_action;
-  logic [ROW_BITS-1:0]     walk_cursor;
-  logic                    walk_wanted;
-  logic                    walk_reexport;
-  logic                    walk_idle;
-  logic                    walk_finished;
-  logic [ROW_BITS-1:0]     scrub_row;
+  logic                          flow_read;
+  logic                          writeback;
+  logic                          flow_access;
+  logic                          free_slot;
+  logic                          walk_slot;
+  logic                          walk_read;
+  logic                          idle_slot;
+  logic                          pending_write;
+  logic                          scrub_read;
+  logic                          table_read;
+  logic                          table_write;
+  logic                          update_valid;
+  logic                          scrub_busy;
+  logic                          pending_valid;
+  logic                          pending_insert;
+  logic [ROW_BITS-1:0]           pending_row;
+  logic [WAY_BITS-1:0]           pending_way;
+  logic [KEY_WORD_BITS-1:0]      pending_key_word;
+  logic [ACTION_WORD_BITS-1:0]   pending_action_word;
+  logic [ROW_BITS-1:0]           walk_cursor;
+  logic                          walk_wanted;
+  logic                          walk_reexport;
+  logic                          walk_idle;
+  logic                          walk_finished;
+  logic [ROW_BITS-1:0]           scrub_row;
 
-  assign lookup_op     = stage5_op == BANK_OP_LOOKUP;
-  assign flow_read     = !clearing && lookup_op && !stage5_cached;
-  assign writeback     = !clearing && stage5_op == BANK_OP_WRITEBACK;
-  assign free_slot     = !clearing && (stage5_op == BANK_OP_NONE || (lookup_op && stage5_cached));
+  // Op codes 0 to 2 only, so bit 1 is WRITEBACK and bit 0 is LOOKUP.
+  assign flow_read     = !clearing && stage5_op[0] && !stage5_cached;
+  assign writeback     = !clearing && stage5_op[1];
+  assign flow_access   = flow_read | writeback;
+  assign free_slot     = !clearing && !flow_access;
   assign walk_slot     = free_slot && stage5_slot == SLOT_WALK;
   assign walk_read     = walk_slot && walk_wanted;
   assign insert_read   = free_slot && stage5_slot == SLOT_INSERT && insert_loaded;
@@ -194,13 +193,19 @@ module ftm_bank
   assign update_valid  = writeback | (pending_write & pending_insert);
 
   // MACRO ACCESS
+  // Every select below comes from a register through at most a few gates. The address
+  // of a slot that accesses nothing is free, so it needs no decision of the slot's use.
   logic [ROW_BITS-1:0]          address;
   logic [ROW_BITS-1:0]          write_row;
   logic [WAY_BITS-1:0]          write_way;
   logic                         write_action;
-  logic [BODY_BITS-1:0]         key_body;
-  logic [ACTION_BITS-1:0]       action_body;
+  logic [BODY_BITS-1:0]         writeback_body;
+  logic [STAMP_BITS-1:0]        scrub_stamp;
+  logic [KEY_WORD_BITS-1:0]     writeback_key_word;
+  logic [KEY_WORD_BITS-1:0]     scrub_key_word;
+  logic [KEY_WORD_BITS-1:0]     pending_write_word;
   logic [KEY_WORD_BITS-1:0]     key_write_word;
+  logic [ACTION_WORD_BITS-1:0]  writeback_action_word;
   logic [ACTION_WORD_BITS-1:0]  action_write_word;
   logic [WAYS-1:0]              key_write;
   logic [WAYS-1:0]              action_write;
@@ -214,38 +219,47 @@ module ftm_bank
   always_comb begin
     if (clearing) begin
       address = clear_row;
-    end else if (flow_read || writeback) begin
+    end else if (flow_access) begin
       address = stage5_row;
-    end else if (walk_read) begin
+    end else if (stage5_slot == SLOT_WALK) begin
       address = walk_cursor;
-    end else if (insert_read) begin
+    end else if (stage5_slot == SLOT_INSERT) begin
       address = insert_row;
-    end else if (pending_write) begin
+    end else if (pending_valid) begin
       address = pending_row;
     end else begin
       address = scrub_row;
     end
   end
 
-  // A scrub write takes its stamp in the slot that writes it, so the age reads 2,048 then.
-  always_comb begin
-    if (clearing) begin
-      key_body    = '0;
-      action_body = '0;
-    end else if (writeback) begin
-      key_body    = {stage5_now, stage5_state, stage5_key};
-      action_body = stage5_action;
-    end else if (pending_insert) begin
-      key_body    = {pending_stamp, pending_state, pending_key};
-      action_body = pending_action;
-    end else begin
-      key_body    = {stage5_now - AGE_HALF, pending_state, pending_key};
-      action_body = pending_action;
-    end
-  end
+  // Write words
+  // The pending register holds finished words. A scrub write takes its stamp and the
+  // parity bit over the stamp in the slot that writes it, so the age reads 2,048 then.
+  assign writeback_body        = {stage5_now, stage5_state, stage5_key};
+  assign writeback_key_word    = {key_parity(writeback_body), writeback_body};
+  assign writeback_action_word = {action_parity(stage5_action), stage5_action};
+  assign scrub_stamp           = stage5_now - AGE_HALF;
 
-  assign key_write_word    = {key_parity(key_body) ^ {7'd0, stage5_inject[0] & ~clearing}, key_body};
-  assign action_write_word = {action_parity(action_body) ^ {7'd0, stage5_inject[1] & ~clearing}, action_body};
+  assign scrub_key_word = {^{scrub_stamp, pending_key_word[ENT_STATE+1 +: 3]},
+                           pending_key_word[126:BODY_BITS],
+                           scrub_stamp,
+                           pending_key_word[ENT_STAMP-1:0]};
+
+  assign pending_write_word = pending_insert ? pending_key_word : scrub_key_word;
+
+  always_comb begin
+    key_write_word    = '0;
+    action_write_word = '0;
+    if (writeback) begin
+      key_write_word    = writeback_key_word;
+      action_write_word = writeback_action_word;
+    end else if (!clearing) begin
+      key_write_word    = pending_write_word;
+      action_write_word = pending_action_word;
+    end
+    key_write_word[BODY_BITS]       = key_write_word[BODY_BITS] ^ (stage5_inject[0] & ~clearing);
+    action_write_word[ACTION_BITS]  = action_write_word[ACTION_BITS] ^ (stage5_inject[1] & ~clearing);
+  end
 
   for (genvar way = 0; way < WAYS; way++) begin : g_macro
     assign key_write[way]    = clearing | (table_write & write_way == WAY_BITS'(way));
@@ -289,8 +303,6 @@ module ftm_bank
 
   // STAGE 6 CONTROL
   logic                   stage6_lookup;
-  logic                   stage6_cached;
-  logic                   stage6_entry;
   logic                   stage6_walk;
   logic                   stage6_walk_read;
   logic                   stage6_insert;
@@ -304,15 +316,23 @@ module ftm_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
-      stage6_walk      <= 1'b0;
-      stage6_walk_read <= 1'b0;
-      stage6_insert    <= 1'b0;
-      stage6_scrub     <= 1'b0;
+      stage6_walk   <= 1'b0;
+      stage6_insert <= 1'b0;
+      stage6_scrub  <= 1'b0;
     end else begin
-      stage6_walk      <= walk_slot;
+      stage6_walk   <= walk_slot;
+      stage6_insert <= insert_read;
+      stage6_scrub  <= scrub_read;
+    end
+  end
+
+  // Kept apart from the walk buffer's own load copies below.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing) begin
+      stage6_walk_read <= 1'b0;
+    end else begin
       stage6_walk_read <= walk_read;
-      stage6_insert    <= insert_read;
-      stage6_scrub     <= scrub_read;
     end
   end
 
@@ -322,14 +342,12 @@ module ftm_bank
       stage6_lookup <= 1'b0;
       stage6_drain  <= 1'b0;
     end else begin
-      stage6_lookup <= !clearing && lookup_op;
+      stage6_lookup <= !clearing && stage5_op[0];
       stage6_drain  <= !clearing && stage5_drain;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage6_cached        <= stage5_cached;
-    stage6_entry         <= stage5_entry;
     stage6_walk_row      <= walk_cursor;
     stage6_walk_reexport <= walk_reexport;
     stage6_now           <= stage5_now;
@@ -337,13 +355,33 @@ module ftm_bank
 
   ftm_clock_gate u_stage6_key_gate (
     .clk       (clk),
-    .enable    (lookup_op),
+    .enable    (stage5_op[0]),
     .scan_en   (scan_en),
     .gated_clk (stage6_key_clk)
   );
 
   always_ff @(posedge stage6_key_clk) begin
     stage6_key <= stage5_key;
+  end
+
+  // Source of each way's words for the compare, one hot: cache entry 0, entry 1, macros.
+  // Every half key word and every action word has its own copy, kept apart, because one
+  // register would drive 768 mux selects on the path from the macro read.
+  logic [WAYS-1:0][1:0][2:0] key_source;
+  logic [WAYS-1:0][2:0]      action_source;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_source
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      (* keep *)
+      always_ff @(posedge clk) begin
+        key_source[way][half] <= {!stage5_cached, stage5_cached & stage5_entry, stage5_cached & !stage5_entry};
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      action_source[way] <= {!stage5_cached, stage5_cached & stage5_entry, stage5_cached & !stage5_entry};
+    end
   end
 
   // STAGE 6 WRITE COPY
@@ -379,8 +417,8 @@ module ftm_bank
   end
 
   // ROW CACHE
-  key_row_t     cache_key_words;
-  action_row_t  cache_action_words;
+  logic [1:0][WAYS-1:0][KEY_WORD_BITS-1:0]     cache_key_words;
+  logic [1:0][WAYS-1:0][ACTION_WORD_BITS-1:0]  cache_action_words;
 
   ftm_bank_cache u_cache (
     .clk                (clk),
@@ -390,8 +428,6 @@ module ftm_bank
     .tag_set            (flow_read),
     .tag_entry          (stage5_entry),
     .tag_row            (stage5_row),
-    .load               (stage6_lookup & ~stage6_cached),
-    .load_entry         (stage6_entry),
     .load_key_words     (key_read),
     .load_action_words  (action_read),
     .update             (written_valid),
@@ -400,20 +436,21 @@ module ftm_bank
     .update_key_word    (written_key_word),
     .update_action      (written_action),
     .update_action_word (written_action_word),
-    .read_entry         (stage6_entry),
-    .read_key_words     (cache_key_words),
-    .read_action_words  (cache_action_words)
+    .key_words          (cache_key_words),
+    .action_words       (cache_action_words)
   );
 
   // STAGE 7 LOOKUP COMPARE
   key_row_t                                lookup_key_words;
   action_row_t                             lookup_action_words;
   logic [WAYS-1:0]                         lookup_match;
+  logic [WAYS-1:0]                         lookup_first;
   logic [WAYS-1:0]                         lookup_key_error;
   logic [WAYS-1:0]                         lookup_action_error;
+  logic [WAYS-1:0]                         lookup_bad;
   logic                                    row_clk;
-  logic [WAYS-1:0]                         row_match;
-  logic [WAYS-1:0]                         row_key_error;
+  logic [WAYS-1:0]                         row_first;
+  logic [WAYS-1:0]                         row_bad;
   logic [WAYS-1:0]                         row_action_error;
   logic [WAYS-1:0][STATE_BITS-1:0]         row_state;
   logic [WAYS-1:0][STAMP_BITS-1:0]         row_stamp;
@@ -421,10 +458,20 @@ module ftm_bank
   logic                                    stage7_lookup;
   logic [STAMP_BITS-1:0]                   stage7_now;
 
-  assign lookup_key_words    = stage6_cached ? cache_key_words : key_read;
-  assign lookup_action_words = stage6_cached ? cache_action_words : action_read;
-
   for (genvar way = 0; way < WAYS; way++) begin : g_compare
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      localparam int LOW = half * KEY_WORD_BITS / 2;
+
+      assign lookup_key_words[way][LOW +: KEY_WORD_BITS/2] =
+        ({(KEY_WORD_BITS/2){key_source[way][half][0]}} & cache_key_words[0][way][LOW +: KEY_WORD_BITS/2]) |
+        ({(KEY_WORD_BITS/2){key_source[way][half][1]}} & cache_key_words[1][way][LOW +: KEY_WORD_BITS/2]) |
+        ({(KEY_WORD_BITS/2){key_source[way][half][2]}} & key_read[way][LOW +: KEY_WORD_BITS/2]);
+    end
+
+    assign lookup_action_words[way] = ({ACTION_WORD_BITS{action_source[way][0]}} & cache_action_words[0][way]) |
+                                      ({ACTION_WORD_BITS{action_source[way][1]}} & cache_action_words[1][way]) |
+                                      ({ACTION_WORD_BITS{action_source[way][2]}} & action_read[way]);
+
     ftm_bank_compare u_compare (
       .key          (stage6_key),
       .key_word     (lookup_key_words[way]),
@@ -432,7 +479,14 @@ module ftm_bank
       .parity_error (lookup_key_error[way])
     );
 
+    assign lookup_bad[way]          = lookup_key_error[way] & (lookup_key_words[way][ENT_STATE +: STATE_BITS] != STATE_NONE);
     assign lookup_action_error[way] = |(action_parity(lookup_action_words[way][ACTION_BITS-1:0]) ^ lookup_action_words[way][63:56]);
+
+    if (way == 0) begin : g_first
+      assign lookup_first[way] = lookup_match[way];
+    end else begin : g_later
+      assign lookup_first[way] = lookup_match[way] & ~|lookup_match[way-1:0];
+    end
   end
 
   ftm_clock_gate u_row_gate (
@@ -443,8 +497,8 @@ module ftm_bank
   );
 
   always_ff @(posedge row_clk) begin
-    row_match        <= lookup_match;
-    row_key_error    <= lookup_key_error;
+    row_first        <= lookup_first;
+    row_bad          <= lookup_bad;
     row_action_error <= lookup_action_error;
   end
 
@@ -505,6 +559,7 @@ module ftm_bank
   assign scrub_busy = stage6_scrub | stage7_scrub;
 
   // STAGE 7 WALK BUFFER
+  // Drains shift the buffer down, so the next way to leave is always in entry 0.
   logic                                walk_clk;
   logic [WAYS-1:0][ENTRY_BITS-1:0]     walk_entries;
   logic [ROW_BITS-1:0]                 walk_row;
@@ -514,21 +569,51 @@ module ftm_bank
   logic [WAY_BITS-1:0]                 drains_owed;
   logic                                stage7_drain;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage7_drain <= 1'b0;
+    end else begin
+      stage7_drain <= stage6_drain;
+    end
+  end
+
   ftm_clock_gate u_walk_gate (
     .clk       (clk),
-    .enable    (stage6_walk_read),
+    .enable    (stage6_walk_read | stage7_drain),
     .scan_en   (scan_en),
     .gated_clk (walk_clk)
   );
 
   always_ff @(posedge walk_clk) begin
-    walk_row  <= stage6_walk_row;
-    walk_mark <= stage6_walk_reexport;
+    if (stage6_walk_read) begin
+      walk_row  <= stage6_walk_row;
+      walk_mark <= stage6_walk_reexport;
+    end
   end
 
+  // Each way has its own copy of the load select, kept apart, because one register
+  // would drive all 704 bits of the buffer.
   for (genvar way = 0; way < WAYS; way++) begin : g_walk_buffer
+    logic [ENTRY_BITS-1:0] behind;
+    logic                  load;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || clearing) begin
+        load <= 1'b0;
+      end else begin
+        load <= walk_read;
+      end
+    end
+
+    if (way < WAYS - 1) begin : g_shift
+      assign behind = walk_entries[way + 1];
+    end else begin : g_last
+      assign behind = walk_entries[way];
+    end
+
     always_ff @(posedge walk_clk) begin
-      walk_entries[way] <= {action_read[way][ACTION_BITS-1:0], key_read[way][BODY_BITS-1:0]};
+      walk_entries[way] <= load ? {action_read[way][ACTION_BITS-1:0], key_read[way][BODY_BITS-1:0]} : behind;
     end
   end
 
@@ -555,49 +640,38 @@ module ftm_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage7_drain <= 1'b0;
-    end else begin
-      stage7_drain <= stage6_drain;
-    end
-  end
-
   // STAGE 8 HIT SELECT
-  logic [WAYS-1:0]                  row_valid;
-  logic [WAYS-1:0][STAMP_BITS-1:0]  row_age;
+  // The fields are taken from the first matching way alone, and a parity error replaces
+  // them only in front of the output register, so that its wide fanout runs beside the
+  // way select instead of ahead of it.
   logic                             hit;
-  logic [WAY_BITS-1:0]              hit_way;
   logic                             parity_failed;
+  logic [WAY_BITS-1:0]              hit_way;
+  logic [77:0]                      hit_response;
   logic [77:0]                      lookup_response;
   logic [BANK_DATA_BITS-1:0]        drain_response;
   logic                             output_clk;
 
-  for (genvar way = 0; way < WAYS; way++) begin : g_select
-    assign row_valid[way] = row_state[way] != STATE_NONE;
-    assign row_age[way]   = stage7_now - row_stamp[way];
-  end
-
-  assign hit           = |row_match;
-  assign hit_way       = lowest_way(row_match);
-  assign parity_failed = |(row_valid & row_key_error) | (hit & row_action_error[hit_way[INDEX_BITS-1:0]]);
+  assign hit           = |row_first;
+  assign parity_failed = |row_bad | |(row_first & row_action_error);
+  assign hit_way       = lowest_way(row_first);
 
   always_comb begin
-    lookup_response = '0;
-    if (parity_failed) begin
-      lookup_response[RSP_STATUS +: 3] = STATUS_PARITY;
-    end else if (hit) begin
-      lookup_response[RSP_STATUS +: 3]           = STATUS_HIT;
-      lookup_response[RSP_WAY +: WAY_BITS]       = hit_way;
-      lookup_response[RSP_STATE +: STATE_BITS]   = row_state[hit_way];
-      lookup_response[RSP_AGE +: STAMP_BITS]     = row_age[hit_way];
-      lookup_response[RSP_ACTION +: ACTION_BITS] = row_action[hit_way];
-    end else begin
-      lookup_response[RSP_STATUS +: 3] = STATUS_MISS;
+    hit_response = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (row_first[way]) begin
+        hit_response[RSP_STATE +: STATE_BITS]   = hit_response[RSP_STATE +: STATE_BITS] | row_state[way];
+        hit_response[RSP_AGE +: STAMP_BITS]     = hit_response[RSP_AGE +: STAMP_BITS] | (stage7_now - row_stamp[way]);
+        hit_response[RSP_ACTION +: ACTION_BITS] = hit_response[RSP_ACTION +: ACTION_BITS] | row_action[way];
+      end
     end
+    hit_response[RSP_WAY +: WAY_BITS] = hit_way;
+    hit_response[RSP_STATUS +: 3]     = hit ? STATUS_HIT : STATUS_MISS;
   end
 
-  assign drain_response = {walk_present, walk_mark, drain_way, walk_row, walk_entries[drain_way]};
+  assign lookup_response = parity_failed ? 78'(STATUS_PARITY) : hit_response;
+
+  assign drain_response = {walk_present, walk_mark, drain_way, walk_row, walk_entries[0]};
 
   // BANK OUTPUT REGISTER
   ftm_clock_gate u_output_gate (
@@ -612,18 +686,17 @@ module ftm_bank
   end
 
   // STAGE 8 INSERT DECISION
-  logic [WAYS-1:0]         fetch_valid;
-  logic [WAYS-1:0]         fetch_same;
-  logic [WAYS-1:0]         fetch_key_error;
-  logic [WAYS-1:0][KEY_BITS-1:0]    fetch_keys;
-  logic [WAYS-1:0][STATE_BITS-1:0]  fetch_states;
-  logic                    insert_found;
-  logic                    insert_free;
-  logic                    insert_closing;
-  logic                    insert_load;
-  logic                    insert_reject;
-  logic                    insert_dropped;
-  logic [WAY_BITS-1:0]     insert_way;
+  logic [WAYS-1:0]                  fetch_valid;
+  logic [WAYS-1:0]                  fetch_same;
+  logic [WAYS-1:0]                  fetch_key_error;
+  logic                             insert_found;
+  logic                             insert_free;
+  logic                             insert_closing;
+  logic                             insert_load;
+  logic                             insert_reject;
+  logic                             insert_dropped;
+  logic [WAY_BITS-1:0]              insert_way;
+  logic [BODY_BITS-1:0]             insert_body;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_fetch
     ftm_bank_compare u_insert_compare (
@@ -633,9 +706,7 @@ module ftm_bank
       .parity_error (fetch_key_error[way])
     );
 
-    assign fetch_keys[way]   = fetch_key_words[way][ENT_KEY +: KEY_BITS];
-    assign fetch_states[way] = fetch_key_words[way][ENT_STATE +: STATE_BITS];
-    assign fetch_valid[way]  = fetch_states[way] != STATE_NONE;
+    assign fetch_valid[way] = fetch_key_words[way][ENT_STATE +: STATE_BITS] != STATE_NONE;
   end
 
   assign insert_found   = |fetch_same;
@@ -645,12 +716,19 @@ module ftm_bank
   assign insert_load    = stage7_insert & (insert_found | (~insert_closing & insert_free));
   assign insert_reject  = stage7_insert & ~insert_found & ~insert_closing & ~insert_free;
   assign insert_dropped = stage7_insert & ~insert_found & insert_closing;
+  assign insert_body    = insert_entry[BODY_BITS-1:0];
 
   // STAGE 8 SCRUB DECISION
-  // A way with a bad key word is left alone, so lookups keep reporting it.
+  // A way with a bad key word is left alone, so lookups keep reporting it. A way this
+  // visit has already rewritten is skipped: its new stamp can look old again by the
+  // re-read when the time base has ticked in between, which with a short TICK would
+  // hold the scrub on one row.
   logic [WAYS-1:0]            scrub_old;
+  logic [WAYS-1:0]            scrub_done;
+  logic [WAYS-1:0]            scrub_pick;
   logic                       scrub_found;
   logic [WAY_BITS-1:0]        scrub_way;
+  logic [KEY_WORD_BITS-1:0]   scrub_word;
   logic                       scrub_load;
   logic                       scrub_advance;
 
@@ -658,7 +736,22 @@ module ftm_bank
     logic [STAMP_BITS-1:0] age;
 
     assign age            = stage7_now - fetch_key_words[way][ENT_STAMP +: STAMP_BITS];
-    assign scrub_old[way] = fetch_valid[way] & ~fetch_key_error[way] & (age > AGE_HALF);
+    assign scrub_old[way] = fetch_valid[way] & ~fetch_key_error[way] & ~scrub_done[way] & (age > AGE_HALF);
+
+    if (way == 0) begin : g_first
+      assign scrub_pick[way] = scrub_old[way];
+    end else begin : g_later
+      assign scrub_pick[way] = scrub_old[way] & ~|scrub_old[way-1:0];
+    end
+  end
+
+  always_comb begin
+    scrub_word = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (scrub_pick[way]) begin
+        scrub_word = scrub_word | fetch_key_words[way];
+      end
+    end
   end
 
   assign scrub_found   = |scrub_old;
@@ -671,6 +764,14 @@ module ftm_bank
       scrub_row <= '0;
     end else if (scrub_advance) begin
       scrub_row <= scrub_row + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing || scrub_advance) begin
+      scrub_done <= '0;
+    end else if (pending_write && !pending_insert) begin
+      scrub_done[pending_way[INDEX_BITS-1:0]] <= 1'b1;
     end
   end
 
@@ -699,22 +800,20 @@ module ftm_bank
     .gated_clk (pending_clk)
   );
 
+  // The words follow the read in stage 8, not the decision, to keep the compare off
+  // the wide data selects. The two loads never meet, since each needs its own slot.
   always_ff @(posedge pending_clk) begin
-    if (insert_load) begin
-      pending_insert <= 1'b1;
-      pending_row    <= insert_row;
-      pending_way    <= insert_way;
-      pending_key    <= insert_entry[ENT_KEY +: KEY_BITS];
-      pending_state  <= insert_entry[ENT_STATE +: STATE_BITS];
+    pending_insert <= stage7_insert;
+    if (stage7_insert) begin
+      pending_row      <= insert_row;
+      pending_way      <= insert_way;
+      pending_key_word <= {key_parity(insert_body), insert_body};
     end else begin
-      pending_insert <= 1'b0;
-      pending_row    <= scrub_row;
-      pending_way    <= scrub_way;
-      pending_key    <= fetch_keys[scrub_way];
-      pending_state  <= fetch_states[scrub_way];
+      pending_row      <= scrub_row;
+      pending_way      <= scrub_way;
+      pending_key_word <= scrub_word;
     end
-    pending_stamp  <= insert_entry[ENT_STAMP +: STAMP_BITS];
-    pending_action <= insert_entry[ENT_ACTION +: ACTION_BITS];
+    pending_action_word <= {action_parity(insert_entry[ENT_ACTION +: ACTION_BITS]), insert_entry[ENT_ACTION +: ACTION_BITS]};
   end
 
   // STATUS OUTPUTS

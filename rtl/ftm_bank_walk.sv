@@ -24,22 +24,25 @@ module ftm_bank_walk
     PHASE_DONE
   } phase_t;
 
-  phase_t          phase;
-  logic            passed_all;
-  logic [ROWS-1:0] flags;
-  logic            cursor_flag;
-  logic            read_taken;
-  logic            step;
-  logic            row_passed;
+  phase_t              phase;
+  logic                passed_all;
+  logic [ROWS-1:0]     flags;
+  logic                flags_wipe;
+  logic                cursor_flag;
+  logic [ROW_BITS-1:0] cursor_ahead;
+  logic                read_taken;
+  logic                step;
+  logic                row_passed;
+  logic                flag_set;
 
   // CURSOR
-  assign cursor_flag   = flags[cursor];
   assign reexport_pass = phase == PHASE_REEXPORT;
   assign cursor_wanted = (phase == PHASE_MAIN) | (reexport_pass & cursor_flag);
   assign read_taken    = walk_slot & cursor_wanted;
   assign step          = read_taken | (reexport_pass & ~cursor_flag);
   assign walk_idle     = phase == PHASE_IDLE;
   assign walk_finished = phase == PHASE_DONE;
+  assign cursor_ahead  = cursor + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
@@ -55,7 +58,7 @@ module ftm_bank_walk
         passed_all <= 1'b0;
       end
     end else if (step) begin
-      cursor <= cursor + 1'b1;
+      cursor <= cursor_ahead;
       if (&cursor) begin
         if (phase == PHASE_MAIN) begin
           phase      <= PHASE_REEXPORT;
@@ -70,17 +73,38 @@ module ftm_bank_walk
   // RE-EXPORT FLAGS
   // The main pass has read every row below the cursor, so those rows count as passed.
   assign row_passed = passed_all | ((phase == PHASE_MAIN) & (update_row < cursor));
+  assign flag_set   = update_valid & row_passed;
 
-  // A full walk exports every row again, so it starts with no flag set.
+  // A full walk exports every row again, so it starts with no flag set. The wipe
+  // comes one cycle after the clear or walk start to keep the 256 loads off those
+  // paths, and no flag can be set in that cycle because no row counts as passed.
+  always_ff @(posedge clk) begin
+    flags_wipe <= clearing | (walk_start & ~walk_flagged);
+  end
+
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
-      if (!rst_n || clearing || (walk_start && !walk_flagged)) begin
+      if (flags_wipe) begin
         flags[row] <= 1'b0;
-      end else if (update_valid && row_passed && update_row == ROW_BITS'(row)) begin
+      end else if (flag_set && update_row == ROW_BITS'(row)) begin
         flags[row] <= 1'b1;
       end else if (read_taken && reexport_pass && cursor == ROW_BITS'(row)) begin
         flags[row] <= 1'b0;
       end
+    end
+  end
+
+  // Flag at the cursor, formed a cycle ahead for the row the cursor moves to, so
+  // that no 256-way select sits in front of the macro address.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing || flags_wipe) begin
+      cursor_flag <= 1'b0;
+    end else if (walk_start) begin
+      cursor_flag <= flags[0] | (flag_set & update_row == '0);
+    end else if (step) begin
+      cursor_flag <= flags[cursor_ahead] | (flag_set & update_row == cursor_ahead);
+    end else begin
+      cursor_flag <= cursor_flag | (flag_set & update_row == cursor);
     end
   end
 

@@ -2,19 +2,17 @@ include = "signoff/ftm_bank.limits.toml"
 design = "designs/ftm_bank.json"
 
 [files]
-synth = "build/ftm_bank/synth/synth.v"
+synth = "build/flow/orfs/results/asap7/ftm_bank/base/1_2_yosys.v"
 odb = "build/ftm_bank/final/final.odb"
 gds = "build/ftm_bank/final/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/ftm_bank.sdc"]
-vars = { FTM_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ftm_bank.sdc"]
-vars = { FTM_MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -27,3 +25,19 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.336]
+output_ns = [0.0, 0.336]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0

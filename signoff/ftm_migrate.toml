@@ -2,19 +2,17 @@ include = "signoff/ftm_migrate.limits.toml"
 design = "designs/ftm_migrate.json"
 
 [files]
-synth = "build/ftm_migrate/synth/synth.v"
+synth = "build/flow/orfs/results/asap7/ftm_migrate/base/1_2_yosys.v"
 odb = "build/ftm_migrate/final/final.odb"
 gds = "build/ftm_migrate/final/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/ftm_migrate.sdc"]
-vars = { FTM_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ftm_migrate.sdc"]
-vars = { FTM_MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -27,3 +25,35 @@ name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["tb/models/fakeram7_64x256.v"]
+
+[[timing.port]]
+name = "exp_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "imp_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.336]
+output_ns = [0.0, 0.336]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0

@@ -2,19 +2,17 @@ include = "signoff/ftm_top.limits.toml"
 design = "designs/ftm_top.json"
 
 [files]
-synth = "build/ftm_top/synth/synth.v"
+synth = "build/ftm_top/1_synth.v"
 odb = "build/ftm_top/final/final.odb"
 gds = "build/ftm_top/final/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/ftm_top.sdc"]
-vars = { FTM_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ftm_top.sdc"]
-vars = { FTM_MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -33,3 +31,9 @@ name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "ftm_bank"
+
+[[macro]]
+name = "ftm_migrate"

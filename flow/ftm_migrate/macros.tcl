@@ -17,9 +17,12 @@ if {$export_ram eq "" || $import_ram eq ""} {
   error "export or import staging macro not found"
 }
 
-# ENDS
-# The staging macros stand at the two ends, flush with the north edge, with
-# their pins turned inwards to the logic and the stream pins between them.
+# EAST END
+# Both staging macros stand at the east end, flush with the north edge and
+# with their pins turned west, so that the west end is left to the logic and
+# to the crossbar pins, which face the top's crossbar column. The export
+# macro is the nearer because its read data goes on to the stream pins in
+# one cycle. The channel between the two carries the import macro's wires.
 set core [[block] getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
@@ -29,9 +32,10 @@ set ram_width 33.25
 set ram_height 46.8
 set y [expr {$core_bottom + floor(($core_top - $ram_height - $core_bottom) / 0.27 + 1e-6) * 0.27}]
 
-place_macro -macro_name [$export_ram getName] -location [list $core_left $y] -orientation MY
-set x [expr {$core_left + floor(($core_right - $ram_width - $core_left) / 0.054) * 0.054}]
-place_macro -macro_name [$import_ram getName] -location [list $x $y] -orientation R0
+set import_x [expr {$core_left + floor(($core_right - $ram_width - $core_left) / 0.054) * 0.054}]
+set export_x [expr {$core_left + floor(($import_x - $macro_channel - $ram_width - $core_left) / 0.054) * 0.054}]
+place_macro -macro_name [$import_ram getName] -location [list $import_x $y] -orientation R0
+place_macro -macro_name [$export_ram getName] -location [list $export_x $y] -orientation R0
 
 $export_ram setPlacementStatus FIRM
 $import_ram setPlacementStatus FIRM

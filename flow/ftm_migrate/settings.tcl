@@ -10,9 +10,8 @@ set macro_channel 10.0
 set macro_halo 2.0
 
 # PINS
-set stream_edge bottom
-set crossbar_edge top
-set pin_layers {M3 M5}
+set stream_layers {M3 M5}
+set crossbar_layers {M4}
 
 # LAYERS
 set top_routing_layer M5
@@ -23,6 +22,6 @@ set place_density 0.65
 set scan_chains 8
 
 # CHECKS
-set pin_sides {exp_* bottom imp_* bottom * top}
-set macro_orientations {*export* MY *import* R0}
+set pin_sides {exp_* bottom imp_* bottom mrsp_* left mwalk_* left mins_* left * top}
+set macro_orientations {*export* R0 *import* R0}
 set utilization_window {-2.0 6.0}

@@ -79,4 +79,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 0 -setup_margin 0
 
+# Repair buffers come without supplies
+global_connect
+
 save_stage 8_global_place

@@ -1,6 +1,10 @@
 set root $::env(PROJECT_ROOT)
 set level $::env(LEVEL)
-set build $root/build/$level
+set build_root $root/build
+if {[info exists ::env(BUILD)]} {
+  set build_root $::env(BUILD)
+}
+set build $build_root/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_CORES)
 set ::env(FTM_SCAN_ENABLE_FREE) 1
@@ -39,11 +43,27 @@ proc read_libraries {} {
   }
 }
 
+# An SDC that names something absent only draws a warning from the timer,
+# so every warning while reading it stops the stage.
+proc read_constraints {file} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $file} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} {
+    error $message
+  }
+  set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\]} $text]
+  if {$warnings} {
+    error "$warnings timer warnings while reading [file tail $file]"
+  }
+}
+
 proc open_stage {name} {
   global build root level platform
   read_libraries
   read_db $build/$name.odb
-  read_sdc $root/constraints/$level.sdc
+  read_constraints $root/constraints/$level.sdc
   source $platform/setRC.tcl
 }
 

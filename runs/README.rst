@@ -1,0 +1,95 @@
+Run records
+===========
+
+Placement runs are judged at global placement, legalized in the gate's
+session (``make LEVEL-gate``), at SS with parasitics estimated from
+placement and ideal clocks. Hold is before any hold repair. No run has been
+routed yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2, util.)
+   * - first bank RTL, columns as built
+     - ``ftm_bank``
+     - detailed placement
+     - -58.66
+     - -18,161
+     - -9.78
+     - 0.099
+     - not run
+     - 11,784 (54%)
+   * - gate's first run (:doc:`gate_repair_supplies`)
+     - ``ftm_bank``
+     - gate failed
+     - -58.66
+     - -18,161
+     - -9.78
+     - 0.099
+     - not run
+     - 11,784 (54%)
+   * - new bank RTL, columns as built (:doc:`bank_macro_columns`)
+     - ``ftm_bank``
+     - gate
+     - -19.02
+     - -107.8
+     - -9.78
+     - 0.099
+     - not run
+     - 11,845 (54%)
+   * - channels of 7 um
+     - ``ftm_bank``
+     - gate
+     - -27.06
+     - -369.9
+     - -9.76
+     - 0.100
+     - not run
+     - 11,839 (54%)
+   * - key columns west, action pairs east
+     - ``ftm_bank``
+     - gate
+     - -71.76
+     - -982.6
+     - -9.78
+     - 0.099
+     - not run
+     - 11,841 (54%)
+   * - channels of 13 um
+     - ``ftm_bank``
+     - gate
+     - -17.94
+     - -744.5
+     - -9.78
+     - 0.100
+     - not run
+     - 11,869 (54%)
+   * - pins north, export macro west (:doc:`migrate_crossbar_pins`)
+     - ``ftm_migrate``
+     - gate failed
+     - -22.24
+     - -362.9
+     - -10.09
+     - 0.099
+     - not run
+     - 4,983 (55%)
+   * - crossbar pins west, macros east
+     - ``ftm_migrate``
+     - gate
+     - -4.22
+     - -8.4
+     - -11.71
+     - 0.099
+     - not run
+     - 5,033 (55%)
+
+The pictures show each placed level with cells and macros only:
+``ftm_bank_place.png`` and ``ftm_migrate_place.png``.
