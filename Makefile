@@ -1,4 +1,5 @@
 include flow/flow.mk
+include model/murphi/model.mk
 
 .PHONY: place check
 place: bank-place migrate-place top-place

@@ -71,7 +71,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ftm_bank",
+    "ftm_migrate"
   ],
   "platform": "asap7",
   "flow": {

@@ -277,6 +277,11 @@ them on its own stimulus, and the outcome of breaking them is not specified.
 5. After a reset, write-backs whose lookups were sent before the reset are
    discarded by the match-action stage.
 
+The host keeps one rule of its own: an import record with state NONE closes
+only a flow that the match-action stage no longer sends. Otherwise an import
+of another key can take the freed way, and a write-back allowed by rule 1
+overwrites it.
+
 Configuration registers
 -----------------------
 
@@ -397,9 +402,16 @@ Export bound. With ``exp_ready`` always high, a full walk's end-of-walk record
 leaves within ``1.2 x 4096`` cycles plus one cycle for each record of the
 re-export pass, from the acceptance of its WALK_START, while the flow port
 runs one operation per cycle spread over the banks. A bank kept busy by
-lookups to three or more of its rows at full rate has no free slot, so the
-walk waits for that bank and the flow port is never slowed for it. This is a
-stated limit of the design.
+lookups to three or more of its rows at full rate has no free slot, and a
+bank that receives a lookup in every cycle, cached or not, has no free
+response bus for its walk buffer. In both cases the walk waits for that bank
+and the flow port is never slowed for it. This is a stated limit of the
+design.
+
+A full walk is a complete copy of the table. An entry that was closed before
+the main pass reached its row is simply absent from the walk, so the host
+replaces its copy of the slice with each full walk, and applies a walk of
+flagged rows only to the copy it already has, by bank, row and way.
 
 Record format
 -------------

@@ -112,4 +112,14 @@ endef
 $(eval $(call abstract_rules,bank,ftm_bank))
 $(eval $(call abstract_rules,migrate,ftm_migrate))
 
-top-scan: bank-abstract migrate-abstract
+top-scan: bank-abstract migrate-abstract top-netlist
+
+# TOP NETLIST
+# The top's netlist without the parameters left on the partitions' black
+# boxes. Early sign-off reads it before the partitions are placed.
+.PHONY: top-netlist
+top-netlist: top-synth
+	@$(RUN) $(top_DIR)/1_netlist $(top_DIR)/1_synth.v \
+	  "$(top_NETLIST) $(SCRIPTS)/strip_parameters.tcl" \
+	  tclsh $(SCRIPTS)/strip_parameters.tcl $(top_NETLIST) $(top_DIR)/1_synth.v ftm_bank ftm_migrate
+top_ENV = env LEVEL=ftm_top NETLIST=$(top_DIR)/1_synth.v

@@ -7,6 +7,9 @@ module ftm_tb;
   localparam int WAYS         = 4;
   localparam int LATENCY      = 10;
   localparam int CLEAR_LIMIT  = 300;
+  localparam int IMPORT_STOP  = 16;     // imp_ready low by this many cycles after a clearing CONFIG
+  localparam int IMPORT_RESUME = 320;   // and high again by this many, unless staging is full
+  localparam int STAGING_DEPTH = 64;
   localparam int RESET_CYCLES = 4;
   localparam int AGE_CAP      = 2048;
   localparam int TABLE_ENTRIES = BUCKETS * WAYS;
@@ -109,6 +112,7 @@ module ftm_tb;
     bit [255:0] data;
     bit         last;
     bit [9:0]   bucket;
+    bit [9:0]   bucket_new;   // under the key of a clear that found it staged
     longint     accept;
     bit [1:0]   inject;
     bit         returned;
@@ -213,9 +217,13 @@ module ftm_tb;
   longint     release_edge;
   bit         clearing;
   longint     clear_start;
-  int         clear_import_ready;
+  bit         clear_import_watch;
+  int         clear_import_staged;  // most records the import staging buffer can hold
   int         clears_seen;
   int         resets_seen;
+  bit         reset_walk_active;
+  int         reset_walk_sequence;
+  bit [103:0] dropped_keys [$];    // imports a reset must have dropped
 
   // DRIVER STATE
   bit         request_intent;
@@ -393,8 +401,10 @@ module ftm_tb;
     return (tick_setting == 0) ? 1 : int'(tick_setting);
   endfunction
 
+  // One tick for the late read of the time base, one for the prescaler phase, which the bench
+  // does not know.
   function automatic int age_tolerance();
-    return 2 + (16 + tick_period() - 1) / tick_period();
+    return 2;
   endfunction
 
   // The scrub pass time is bounded only for a TICK of 64 or more, so an old entry may read
@@ -503,6 +513,7 @@ module ftm_tb;
     walk_active = 0;
     passed_mode = PASSED_NONE;
     clearing = 0;
+    clear_import_watch = 0;
     last_any_writeback = -100;
   endfunction
 
@@ -516,7 +527,10 @@ module ftm_tb;
     end
     import_pending.delete();
     empty_table();
-    passed_mode = PASSED_MAYBE;
+    for (int i = 0; i < import_cleared.size(); i++) begin
+      import_cleared[i].bucket_new = bucket_of(import_cleared[i].data[103:0]);
+    end
+    passed_mode = PASSED_NONE;
 
     // Records still staged may be inserted after the clear under the new key.
     for (int i = 0; i < import_cleared.size(); i++) begin
@@ -525,7 +539,8 @@ module ftm_tb;
     if (import_offer) bucket_unknown[bucket_of(imp_data[103:0])] = 1;
     clearing = 1;
     clear_start = cycle;
-    clear_import_ready = 0;
+    clear_import_watch = 1;
+    clear_import_staged = import_cleared.size() + (import_offer ? 1 : 0);
   endfunction
 
   // TABLE WRITES
@@ -628,6 +643,7 @@ module ftm_tb;
     walk_main = 0;
     walk_ops = 0;
     for (int b = 0; b < BUCKETS; b++) begin
+      if (!flagged) flag_expect[b] = FLAG_CLEAR;
       versions[b].delete();
       versions[b].push_back(table_rows[b]);
       main_records[b].delete();
@@ -719,7 +735,7 @@ module ftm_tb;
                      e.status, e.way, e.state, e.action, e.bucket));
       return;
     end
-    if (e.status == STATUS_HIT && !age_fits(seen[21:10], e.age, e.age + 1, e.slack)) begin
+    if (e.status == STATUS_HIT && !age_fits(seen[21:10], e.age, e.age, e.slack)) begin
       fail($sformatf("%s: age %0d, expected about %0d (tolerance %0d + %0d)", what, seen[21:10], e.age,
                      age_tolerance(), e.slack));
     end
@@ -842,15 +858,28 @@ module ftm_tb;
     fail("end-of-import record without an import batch");
   endfunction
 
+  // A returned record keeps the received bits outside bank, row, way and the flags.
+  function automatic bit returned_fields(bit [255:0] data, bit [255:0] sent, bit [9:0] bucket);
+    bit [255:0] want;
+    want = sent;
+    want[177:176] = bucket[1:0];
+    want[185:178] = bucket[9:2];
+    want[188:186] = 3'd0;
+    want[189] = 0;
+    want[190] = 1;
+    want[191] = 0;
+    want[192] = 0;
+    return data == want;
+  endfunction
+
   function automatic void returned_import(bit [255:0] data, bit last);
-    bit [9:0] bucket;
-    bucket = {data[185:178], data[177:176]};
     imports_rejected++;
-    if (data[189] || data[191] || data[192] || last) fail($sformatf("returned import with flags set: %h", data));
+    if (last) fail($sformatf("exp_last on a returned import: %h", data));
     for (int i = 0; i < import_pending.size(); i++) begin
       if (!import_pending[i].returned && import_pending[i].data[175:0] == data[175:0]) begin
-        if (import_pending[i].bucket != bucket) begin
-          fail($sformatf("returned import names bucket %0d, key hashes to %0d", bucket, import_pending[i].bucket));
+        if (!returned_fields(data, import_pending[i].data, import_pending[i].bucket)) begin
+          fail($sformatf("returned import %h, expected bucket %0d and the record as sent %h", data,
+                         import_pending[i].bucket, import_pending[i].data));
         end
         import_pending[i].returned = 1;
         return;
@@ -858,6 +887,11 @@ module ftm_tb;
     end
     for (int i = 0; i < import_cleared.size(); i++) begin
       if (import_cleared[i].data[175:0] == data[175:0]) begin
+        if (!returned_fields(data, import_cleared[i].data, import_cleared[i].bucket) &&
+            !returned_fields(data, import_cleared[i].data, import_cleared[i].bucket_new)) begin
+          fail($sformatf("returned import %h after a clear, expected bucket %0d or %0d and the record as sent %h",
+                         data, import_cleared[i].bucket, import_cleared[i].bucket_new, import_cleared[i].data));
+        end
         import_cleared.delete(i);
         return;
       end
@@ -874,6 +908,7 @@ module ftm_tb;
     item.data = imp_data;
     item.last = imp_last;
     item.bucket = bucket_of(imp_data[103:0]);
+    item.bucket_new = item.bucket;
     item.accept = cycle;
     item.inject = error_inject;
     item.returned = 0;
@@ -882,6 +917,7 @@ module ftm_tb;
     void'(import_send.pop_front());
     import_offer = 0;
     imports_accepted++;
+    if (clear_import_watch) clear_import_staged++;
   endfunction
 
   // WALK CHECK
@@ -1069,12 +1105,54 @@ module ftm_tb;
   endfunction
 
   // PORT MONITOR
-  function automatic void check_quiet(string where);
+  function automatic void check_flow_quiet(string where);
     if (req_ready) fail({"req_ready high ", where});
-    if (imp_ready) fail({"imp_ready high ", where});
     if (rsp_valid) fail({"rsp_valid high ", where});
+  endfunction
+
+  function automatic void check_stream_quiet(string where);
+    if (imp_ready) fail({"imp_ready high ", where});
     if (exp_valid) fail({"exp_valid high ", where});
     if (exp_last) fail({"exp_last high ", where});
+  endfunction
+
+  function automatic void check_quiet(string where);
+    check_flow_quiet(where);
+    check_stream_quiet(where);
+  endfunction
+
+  // The stream ports may still move on the first RESET_CYCLES edges of a reset. An import taken
+  // then is dropped, an export record belongs to the interrupted walk.
+  function automatic void reset_streams();
+    if (reset_low_run < RESET_CYCLES) begin
+      if (imp_valid && imp_ready) dropped_keys.push_back(imp_data[103:0]);
+      if (exp_valid && exp_ready && !exp_data[190] && !exp_data[192]) begin
+        if (!reset_walk_active) fail($sformatf("export record outside a walk during reset: %h", exp_data));
+        else if (exp_data[255:224] != 32'(reset_walk_sequence)) fail($sformatf("walk record sequence %0d during reset, expected %0d",
+                                                                           exp_data[255:224], reset_walk_sequence));
+        reset_walk_sequence++;
+      end
+    end else begin
+      check_stream_quiet($sformatf("%0d edges into reset", reset_low_run + 1));
+    end
+  endfunction
+
+  // imp_ready falls by IMPORT_STOP cycles after the clearing CONFIG and rises once, by IMPORT_RESUME.
+  function automatic void check_clear_import();
+    longint offset;
+    offset = cycle - clear_start;
+    if (offset < IMPORT_STOP) return;
+    if (imp_ready) begin
+      clear_import_watch = 0;
+      if (offset == IMPORT_STOP) fail($sformatf("imp_ready high %0d cycles after a clearing CONFIG", offset));
+      else if (clearing) fail($sformatf("imp_ready rose %0d cycles after a clearing CONFIG, before the clear finished",
+                                        offset));
+      else if (offset > IMPORT_RESUME) fail($sformatf("imp_ready rose %0d cycles after a clearing CONFIG", offset));
+    end else if (offset >= IMPORT_RESUME && clear_import_staged < STAGING_DEPTH) begin
+      clear_import_watch = 0;
+      fail($sformatf("imp_ready still low %0d cycles after a clearing CONFIG, %0d records at most staged", offset,
+                     clear_import_staged));
+    end
   endfunction
 
   function automatic void advance_now();
@@ -1091,14 +1169,11 @@ module ftm_tb;
       if (req_ready) begin
         clearing = 0;
         if (cycle - clear_start > CLEAR_LIMIT + 1) fail($sformatf("clear took %0d cycles", cycle - clear_start));
-        if (clear_import_ready != 0) fail($sformatf("imp_ready high in %0d of the %0d cycles of a clear",
-                                                    clear_import_ready, cycle - clear_start - 1));
-      end else if (imp_ready) begin
-        clear_import_ready++;
       end
     end else if (!req_ready) begin
       fail("req_ready low outside reset and clear");
     end
+    if (clear_import_watch) check_clear_import();
     check_responses();
     if (exp_valid && exp_ready) take_export(exp_data, exp_last);
     if (imp_valid && imp_ready) take_import();
@@ -1122,8 +1197,15 @@ module ftm_tb;
       $finish;
     end
     if (!rst_n) begin
-      if (reset_low_run == 0) reset_model();
-      else check_quiet("during reset");
+      if (reset_low_run == 0) begin
+        reset_walk_active = walk_active;
+        reset_walk_sequence = walk_sequence;
+        for (int i = 0; i < import_pending.size(); i++) dropped_keys.push_back(import_pending[i].data[103:0]);
+        reset_model();
+      end else begin
+        check_flow_quiet("during reset");
+      end
+      reset_streams();
       reset_low_run++;
       in_reset = 1;
       powered = 1;
@@ -1395,6 +1477,10 @@ module ftm_tb;
     end
     req_valid = 0;
     flow_parity = 0;
+
+    // Imports caught by the reset must be gone
+    while (dropped_keys.size() > 24) void'(dropped_keys.pop_front());
+    while (dropped_keys.size() != 0) issue(make_lookup(dropped_keys.pop_front()));
   endtask
 
   task automatic wait_clear();
@@ -1719,6 +1805,34 @@ module ftm_tb;
     settle();
     send_writebacks();
     idle(LATENCY + 2);
+
+    // A nearly full table, so that neighbouring rows share every way, read back by lookups and a walk
+    import_random(3200, 100);
+    wait_imports(20000);
+    for (int i = 0; i < 1200; i++) send(make_lookup(known_keys[random_below(known_keys.size())]));
+    begin_walk(0);
+    finish_walk(9000);
+
+    // An update in every row after the walk, mostly overwrites in full buckets, flags every row
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      int way;
+      way = -1;
+      for (int w = WAYS - 1; w >= 0; w--) if (table_rows[bucket][w].state != 0) way = w;
+      if (way < 0) begin
+        queue_import(make_record(key_for_bucket(bucket), 4'd1, 12'd1, random_action()), 0);
+      end else begin
+        queue_import(make_record(table_rows[bucket][way].key, 4'(1 + random_below(15)), 12'd2, random_action()), 0);
+      end
+    end
+    queue_import(make_record(random_key(), 4'd0, 12'd0, random_action()), 1);
+    wait_imports(20000);
+    begin_walk(1);
+    finish_walk(9000);
+    if (last_walk_rows != BUCKETS) fail($sformatf("walk of flagged rows re-exported %0d rows, all were updated",
+                                                  last_walk_rows));
+    begin_walk(1);
+    finish_walk(2000);
+    if (last_walk_reexported != 0) fail("second walk of flagged rows found flags left by the first");
   endtask
 
   // Imports that leave the table unchanged: a new key into a full bucket, or NONE for an absent key.
@@ -1888,6 +2002,7 @@ module ftm_tb;
     int         lonely_way;
     bit         found;
     bit [103:0] key;
+    int         edge_rows [4] = '{0, 1, 254, 255};
     reset_dut(4);
 
     // Full walk of an empty table
@@ -1898,14 +2013,15 @@ module ftm_tb;
     // Full walk with an age filter
     send(make_config(5, 32'd1000));
     for (int i = 0; i < 400; i++) begin
-      queue_import(make_record(random_key(), 4'(1 + random_below(15)), (i % 2 == 1) ? 12'd1500 : 12'd20,
+      queue_import(make_record(random_key(), 4'(1 + random_below(15)), 12'(random_below(AGE_CAP)),
                                random_action()), i == 399);
     end
     wait_imports(4000);
     begin_walk(0);
     finish_walk(8000);
-    if (last_walk_main < 150 || last_walk_main > 250) fail($sformatf("age filter passed %0d of 400 entries",
+    if (last_walk_main < 120 || last_walk_main > 280) fail($sformatf("age filter passed %0d of 400 entries",
                                                                      last_walk_main));
+    if (last_walk_reexported != 0) fail("full walk re-exported rows that were updated before it started");
     send(make_config(5, 32'd2048));
 
     // A row whose only entry is closed after the main pass
@@ -1938,6 +2054,14 @@ module ftm_tb;
       do key = random_key(); while (bucket_of(key) == 10'(lonely_bucket));
       queue_import(make_record(key, 4'(1 + random_below(15)), 12'd10, random_action()), 0);
     end
+    // First and last rows of every bank, where a bank's cursor rests between walks
+    for (int b = 0; b < 4; b++) begin
+      foreach (edge_rows[i]) begin
+        key = key_for_bucket(4 * edge_rows[i] + b);
+        if (key_is_known(key) || bucket_of(key) == 10'(lonely_bucket)) continue;
+        queue_import(make_record(key, 4'(1 + random_below(15)), 12'd10, random_action()), 0);
+      end
+    end
     queue_import(make_record(known_keys[5], 4'd0, 12'd0, random_action()), 1);
     wait_imports(2000);
     idle(20);
@@ -1967,6 +2091,18 @@ module ftm_tb;
     begin_walk(1);
     finish_walk(8000);
     if (last_walk_reexported != 0) fail("walk of flagged rows with no flag sent records");
+
+    // A clear ends the passed state, so the imports after it flag no row
+    send(make_config(4, 32'h3ff));
+    wait_clear();
+    import_random(80, 10);
+    wait_imports(2000);
+    begin_walk(1);
+    finish_walk(8000);
+    if (last_walk_reexported != 0) fail("walk of flagged rows after a clear sent records");
+    begin_walk(0);
+    finish_walk(8000);
+    if (last_walk_main == 0) fail("full walk after a clear sent no records");
   endtask
 
   task automatic test_scrub();
@@ -1978,8 +2114,19 @@ module ftm_tb;
     send(make_config(6, 32'(scrub_tick)));
     for (int i = 0; i < 42; i++) begin
       keys.push_back(random_key());
-      queue_import(make_record(keys[i], 4'(1 + i % 15), 12'(ages[i % 7]), random_action()), i == 41);
+      queue_import(make_record(keys[i], 4'(1 + i % 15), 12'(ages[i % 7]), random_action()), 0);
     end
+
+    // Full buckets of old entries, so that every way of every bank needs the scrub
+    for (int b = 0; b < 4; b++) begin
+      int bucket;
+      bucket = 4 * int'(random_below(256)) + b;
+      for (int w = 0; w < WAYS; w++) begin
+        keys.push_back(key_for_bucket(bucket));
+        queue_import(make_record(keys[keys.size() - 1], 4'(1 + w), 12'(ages[4 + w % 3]), random_action()), 0);
+      end
+    end
+    queue_import(make_record(random_key(), 4'd0, 12'd0, random_action()), 1);
     wait_imports(2000);
 
     // Past a wrap of the 12-bit time base
@@ -2264,7 +2411,7 @@ module ftm_tb;
     trace_ages = $test$plusargs("trace_ages");
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 30;
     source = new(64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'h2545f4914f6cdd1d));
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
 
     rst_n = 0;

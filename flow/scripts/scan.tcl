@@ -5,19 +5,7 @@ foreach lef $lefs {
   read_lef $lef
 }
 read_libraries
-# The front end leaves the partitions' internal parameters on their black
-# boxes, which the netlist reader refuses, so a run-time copy drops them.
 set netlist $::env(NETLIST)
-if {[llength $partition_views]} {
-  set text [read [open $netlist]]
-  foreach partition [dict keys $partition_views] {
-    regsub -all "\n  $partition #\\(\[^;\]*?\\) (\[a-z_0-9\]+) \\(" $text "\n  $partition \\1 (" text
-  }
-  set netlist $build/1_synth.v
-  set file [open $netlist w]
-  puts -nonewline $file $text
-  close $file
-}
 read_verilog $netlist
 link_design $level
 

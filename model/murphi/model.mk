@@ -1,0 +1,4 @@
+# MODEL CHECKING, outside CI
+.PHONY: model
+model:
+	model/run_models.sh
