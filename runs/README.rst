@@ -91,5 +91,38 @@ routed yet, so no DRC count exists.
      - not run
      - 5,033 (55%)
 
+   * - trial netlist, all levels (commit 9c0ecce), bank
+     - ``ftm_bank``
+     - detailed placement
+     - -9.87
+     - -90.9
+     - -9.77
+     - 0.099
+     - not run
+     - 11,884 (54%)
+   * - trial netlist, all levels (commit 9c0ecce), migration partition
+     - ``ftm_migrate``
+     - detailed placement
+     - -4.22
+     - -8.4
+     - -11.71
+     - 0.099
+     - not run
+     - 5,033 (55%)
+   * - trial netlist, all levels (commit 9c0ecce), top on the partitions' views
+     - ``ftm_top``
+     - detailed placement
+     - +20.89
+     - 0
+     - -7.70
+     - not read
+     - not run
+     - 103,076 (70%, partitions counted as macros)
+
+The last three rows come from ``make top-place NUM_CORES=8`` on the main
+build, each level placed on its own floorplan at SS with a 5% derate. The
+top is timed against the partitions' placed views, so its slack leaves out
+the paths inside them.
+
 The pictures show each placed level with cells and macros only:
-``ftm_bank_place.png`` and ``ftm_migrate_place.png``.
+``ftm_bank_place.png``, ``ftm_migrate_place.png`` and ``ftm_top_place.png``.

@@ -3,52 +3,64 @@
 set -u
 cd "$(dirname "$0")/.."
 
-cores=${NUM_CORES:-4}
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
+rm -f "$log_dir"/*.status
 
-run_check() {
+# Each check runs in the background with its own log and leaves its exit
+# status behind, so the function checks share the machine with the flow.
+start_check() {
   local name=$1
   shift
-  local start=$SECONDS
-  if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s), see $log_dir/$name.log"
-    tail -15 "$log_dir/$name.log" | sed 's/^/      /'
-  fi
-}
-
-# A signoff verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0.
-signoff_check() {
-  local name=$1
-  shift
-  run_check "$name" signoff run "$@"
+  (
+    start=$SECONDS
+    "$@" > "$log_dir/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$log_dir/$name.status"
+  ) &
 }
 
 # FUNCTION
+# A signoff verdict of FAIL or ERROR exits non-zero, OPEN and PARTIAL exit 0.
 for level in ftm_top ftm_bank ftm_migrate; do
-  signoff_check "function-$level" signoff/$level.toml -j "$cores" \
+  start_check "function-$level" signoff run signoff/$level.toml -j 3 \
     --only lock,design,bench,mutants --out build/signoff/ci-function-$level
 done
 
-# BANK FLOW THROUGH GLOBAL PLACEMENT
-run_check flow-bank make ci-flow NUM_CORES="$cores"
-
-# CONSTRAINTS BEFORE ROUTING
-signoff_check early-ftm_bank signoff/ftm_bank.toml --early build/ftm_bank/8_global_place.odb \
-  --out build/signoff/ci-early-ftm_bank
-signoff_check early-ftm_migrate signoff/ftm_migrate.toml --early build/ftm_migrate/1_synth.v \
-  --out build/signoff/ci-early-ftm_migrate
-signoff_check early-ftm_top signoff/ftm_top.toml --early build/ftm_top/1_synth.v \
-  --out build/signoff/ci-early-ftm_top
+# FLOW AND CONSTRAINTS
+# The bank is placed and gated, the other levels are judged on their
+# synthesized netlists.
+flow_and_early() {
+  make --no-print-directory ci-flow NUM_CORES=4 || return 1
+  signoff run signoff/ftm_bank.toml --early build/ftm_bank/8_global_place.odb \
+    --out build/signoff/ci-early-ftm_bank || return 1
+  make --no-print-directory migrate-synth top-netlist NUM_CORES=4 || return 1
+  signoff run signoff/ftm_migrate.toml --early build/flow/orfs/results/asap7/ftm_migrate/base/1_2_yosys.v \
+    --out build/signoff/ci-early-ftm_migrate || return 1
+  signoff run signoff/ftm_top.toml --early build/ftm_top/1_synth.v \
+    --out build/signoff/ci-early-ftm_top || return 1
+}
+start_check flow-and-early flow_and_early
 
 # MODEL
-run_check model-self-test python3 model/test_model.py
+start_check model-self-test python3 model/test_model.py
+
+wait
+
+passed=0
+failed=0
+for status in "$log_dir"/*.status; do
+  name=$(basename "$status" .status)
+  read -r code seconds < "$status"
+  if [ "$code" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($seconds s), see $log_dir/$name.log"
+    tail -n 15 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^ci-flow' "$log_dir/$name.log" | sed 's/^/      /'
+done
 
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 5 ]
