@@ -478,3 +478,37 @@ for the IR analysis is 5 mW per 256x128, 3 mW per 256x64 and 4 mW per
 buffers. Banks carry their grid up to M6 and the migration partition up to
 M5, with supply pins on those layers, and the top joins them from its own
 straps.
+
+Export bound
+------------
+
+A full walk at ``WAYS`` = 4 drains 4,096 entries in its main pass and four
+for each of the ``F`` flagged rows in its re-export pass. The bound allows
+``T = 1.2 x 4096 + 4F = 4915 + 4F`` cycles. The response crossbar delivers one
+drained entry a cycle, so the drains alone take ``4096 + 4F`` cycles, which
+leaves 819 cycles for the start, the end-of-walk detection (16 cycles in the
+migration partition) and every cycle in which no bank can drain.
+
+Each bank ``b`` with ``F_b`` flagged rows needs, within ``T``:
+
+- ``256 + F_b`` free macro slots for its walker reads, and
+- ``1024 + 4 F_b`` cycles in which its response bus carries no lookup
+  response, for its drains.
+
+The worst case for one bank puts every flagged row there (``F_b = F = 256``),
+so ``T`` = 5,939 and the bank needs 512 free slots (one cycle in 11.6) and
+2,048 lookup-free cycles on its bus (34% of the cycles). Without flagged
+rows it needs 256 free slots in 4,915 cycles, one in 19.2. The walk is
+therefore met when every bank leaves at least one free slot in 11 cycles and
+takes lookups in at most 65% of the cycles, and the four banks together
+leave the crossbar idle for no more than about 780 cycles. One operation per
+cycle spread evenly over the banks uses at most one slot in four and one
+response bus cycle in four in each bank, which meets both shares with wide
+margin. The workload run measured 1.0125 cycles per entry with 2,028
+re-exported entries from 507 rows.
+
+A bank's walker reads are at least seven cycles apart (four drains and the
+refresh of the bank's registered walk request), so one bank can feed at most
+four entries in seven cycles. Two banks walking at once already exceed the
+crossbar's one entry a cycle, so the walk does not slow down while at least
+two banks still have rows to read.

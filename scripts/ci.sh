@@ -41,8 +41,18 @@ flow_and_early() {
 }
 start_check flow-and-early flow_and_early
 
-# MODEL
+# MODEL AND RESET
 start_check model-self-test python3 model/test_model.py
+
+# The four-state reset check must pass, and fail from an unknown reset.
+reset_check() {
+  tests/xprop/run.sh || return 1
+  if tests/xprop/run.sh bad; then
+    echo "the reset check passed an unknown reset"
+    return 1
+  fi
+}
+start_check reset-four-state reset_check
 
 wait
 
@@ -63,4 +73,4 @@ for status in "$log_dir"/*.status; do
 done
 
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 5 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
