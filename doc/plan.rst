@@ -374,7 +374,7 @@ is 2.0. Two banks stand on each side of an 80 um crossbar column, and the
 migration partition and the top's port region share the strip along the
 south edge.
 
-.. code-block:: none
+::
 
    +----------------+--------+----------------+
    | u_bank2  (R0)  |        | u_bank3  (MY)  |

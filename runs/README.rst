@@ -27,7 +27,7 @@ routed yet, so no DRC count exists.
      - 0.099
      - not run
      - 11,784 (54%)
-   * - gate's first run (:doc:`gate_repair_supplies`)
+   * - gate's first run (record "Supply pins of repair buffers")
      - ``ftm_bank``
      - gate failed
      - -58.66
@@ -36,7 +36,7 @@ routed yet, so no DRC count exists.
      - 0.099
      - not run
      - 11,784 (54%)
-   * - new bank RTL, columns as built (:doc:`bank_macro_columns`)
+   * - new bank RTL, columns as built (record "Bank macro columns")
      - ``ftm_bank``
      - gate
      - -19.02
@@ -72,7 +72,7 @@ routed yet, so no DRC count exists.
      - 0.100
      - not run
      - 11,869 (54%)
-   * - pins north, export macro west (:doc:`migrate_crossbar_pins`)
+   * - pins north, export macro west (record "Migration partition crossbar pins")
      - ``ftm_migrate``
      - gate failed
      - -22.24
