@@ -631,8 +631,27 @@ module ftm_tb;
     last_any_writeback = cycle;
   endfunction
 
+  // Imports still pending at a WALK_START are allowed when each one will be returned, since
+  // they leave the table as it is.
+  function automatic bit pending_imports_returned();
+    for (int i = 0; i < import_pending.size(); i++) begin
+      int valid;
+      int bucket;
+      bucket = int'(import_pending[i].bucket);
+      valid = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (table_rows[bucket][w].state != 0) begin
+          valid++;
+          if (table_rows[bucket][w].key == import_pending[i].data[103:0]) return 0;
+        end
+      end
+      if (valid != WAYS || import_pending[i].data[107:104] == 0) return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic void start_walk(bit flagged);
-    if (import_pending.size() != 0) bench_rule("WALK_START with imports still pending");
+    if (!pending_imports_returned()) bench_rule("WALK_START with imports still pending");
     if (cycle - last_any_writeback < 12) bench_rule("WALK_START within 12 cycles of a write-back");
     walk_active = 1;
     walk_flagged = flagged;
@@ -886,13 +905,13 @@ module ftm_tb;
       end
     end
     for (int i = 0; i < import_cleared.size(); i++) begin
-      if (import_cleared[i].data[175:0] == data[175:0]) begin
+      if (!import_cleared[i].returned && import_cleared[i].data[175:0] == data[175:0]) begin
         if (!returned_fields(data, import_cleared[i].data, import_cleared[i].bucket) &&
             !returned_fields(data, import_cleared[i].data, import_cleared[i].bucket_new)) begin
           fail($sformatf("returned import %h after a clear, expected bucket %0d or %0d and the record as sent %h",
                          data, import_cleared[i].bucket, import_cleared[i].bucket_new, import_cleared[i].data));
         end
-        import_cleared.delete(i);
+        import_cleared[i].returned = 1;
         return;
       end
     end
@@ -912,8 +931,16 @@ module ftm_tb;
     item.accept = cycle;
     item.inject = error_inject;
     item.returned = 0;
-    import_pending.push_back(item);
-    bucket_busy[item.bucket]++;
+
+    // A record taken between a clearing CONFIG and the start of its clear may be in progress
+    // when the clear drops imports, or wait for the new key, so either outcome is allowed.
+    if (clearing) begin
+      import_cleared.push_back(item);
+      bucket_unknown[item.bucket] = 1;
+    end else begin
+      import_pending.push_back(item);
+      bucket_busy[item.bucket]++;
+    end
     void'(import_send.pop_front());
     import_offer = 0;
     imports_accepted++;
@@ -1503,11 +1530,11 @@ module ftm_tb;
   task automatic wait_imports(int limit);
     longint start;
     start = cycle;
-    while (import_send.size() != 0 || import_offer || import_pending.size() != 0) begin
+    while (import_send.size() != 0 || import_offer || import_pending.size() != 0 || import_cleared.size() != 0) begin
       step();
       if (cycle - start > limit) begin
-        fail($sformatf("imports not finished after %0d cycles: %0d to send, %0d pending", limit,
-                       import_send.size(), import_pending.size()));
+        fail($sformatf("imports not finished after %0d cycles: %0d to send, %0d pending, %0d across a clear", limit,
+                       import_send.size(), import_pending.size(), import_cleared.size()));
         finish_run();
       end
     end
@@ -1858,6 +1885,25 @@ module ftm_tb;
     end
   endtask
 
+  // Imports of new keys into full buckets, each returned with reject.
+  task automatic queue_returned_imports(int count);
+    int queued;
+    queued = 0;
+    for (int attempt = 0; attempt < 100000 && queued < count; attempt++) begin
+      bit [103:0] key;
+      int         bucket;
+      int         valid;
+      key = random_key();
+      bucket = int'(bucket_of(key));
+      valid = 0;
+      for (int w = 0; w < WAYS; w++) valid += (table_rows[bucket][w].state != 0) ? 1 : 0;
+      if (valid != WAYS || bucket_busy[bucket] != 0 || bucket_unknown[bucket]) continue;
+      queue_import(make_record(key, 4'(1 + random_below(15)), 12'd1, random_action()), queued == count - 1);
+      queued++;
+    end
+    if (queued < count) fail($sformatf("only %0d full-bucket imports found", queued));
+  endtask
+
   task automatic test_backpressure();
     int buckets [$];
     reset_dut(6);
@@ -1888,6 +1934,32 @@ module ftm_tb;
     settle();
     send_writebacks();
     idle(LATENCY + 2);
+
+    // Returns behind a stalled export stream
+    // More records are returned than the export staging buffer holds, so the buffer must
+    // hold them back at its limit instead of overrunning.
+    export_mode = 1;
+    export_percent = 0;
+    import_valid_percent = 100;
+    queue_returned_imports(100);
+    run(1500);
+    export_mode = 0;
+    wait_imports(6000);
+
+    // End of walk and returns waiting together
+    // The end-of-walk record and a returned record wait for room in the stalled buffer
+    // at once, and both must leave.
+    begin_walk(1);
+    finish_walk(8000);
+    export_mode = 1;
+    queue_returned_imports(100);
+    run(1000);
+    send(make_config(7, 32'd1));
+    run(600);
+    export_mode = 0;
+    finish_walk(8000);
+    wait_imports(6000);
+    if (last_walk_reexported != 0) fail("walk of flagged rows with no flag sent records");
   endtask
 
   task automatic test_config();
@@ -1993,6 +2065,20 @@ module ftm_tb;
       wait_imports(2000);
       for (int i = 0; i < 40; i++) send(make_lookup(known_keys[i]));
     end
+
+    // Imports at every distance from a clearing CONFIG
+    // One of them reaches the insert engine in the cycle that the clear does. It must still
+    // be inserted, returned or dropped, and be followed by its end-of-import record.
+    for (int distance = 0; distance < 24; distance++) begin
+      send(make_config(4, 32'h3ff));
+      idle(distance);
+      queue_import(make_record(random_key(), 4'(1 + random_below(15)), 12'd0, random_action()), 1);
+      wait_clear();
+      wait_imports(2000);
+    end
+    import_random(40, 60);
+    wait_imports(2000);
+    for (int i = 0; i < 40; i++) send(make_lookup(known_keys[i]));
     idle(LATENCY + 2);
   endtask
 
