@@ -341,9 +341,11 @@ flags and the walk state, and drops every import in progress, which is
 returned on the export stream as rejected. ``req_ready`` is low from the
 cycle after the clearing CONFIG is accepted until the clear has finished.
 ``imp_ready`` is low from at most 16 cycles after that acceptance until at
-most 320 cycles after it. Import records accepted in between, and those
-already waiting in the import staging buffer, are hashed with the new key
-and mask after the clear. A clear also ends the passed state of every row,
+most 320 cycles after it. An import record that the insert engine takes
+between the CONFIG's acceptance and the start of the clear counts as in
+progress and is returned as rejected. Records still waiting in the import
+staging buffer when the clear starts are hashed with the new key and mask
+after it. A clear also ends the passed state of every row,
 so after a clear no row is flagged until a full walk has passed it, and only
 a full walk exports the new table. Operations accepted before the CONFIG complete against the old
 table. A clear takes at most 300 cycles from the CONFIG's acceptance to

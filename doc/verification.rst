@@ -1,0 +1,120 @@
+Rhea-FTM verification
+=====================
+
+The top testbench ``ftm_tb`` is written from the interface specification,
+independently of the RTL, and tests every level where it stands: the
+banks and the migration partition are checked through the top's ports. Its
+scoreboard holds its own Toeplitz function and table, checks every response
+at exactly ``L`` = 10 cycles, asserts the match-action rules on its own
+stimulus, and checks export records against the expected set with their
+sequence numbers. The reference model (``model/ftm_model.py``) writes the
+directed cases that the ``cases`` run replays.
+
+Runs
+----
+
+All twelve runs pass at commit c2bc1be and take 3.6 s together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - one operation per cycle over every bank during a full walk with
+       write-backs and re-export, DMA always ready; prints the three figures
+   * - ``one_flow``
+     - one flow at full rate in one bank during a walk, consecutive packets of
+       one flow building on the latest state, imports into the hammered bank
+   * - ``two_flows``
+     - two full-rate rows in one bank, the row cache's load and merge cases
+   * - ``three_flows``
+     - three full-rate rows in one bank: the walk waits and then completes
+   * - ``import_reject``
+     - full buckets, duplicate keys, NONE records, a 3,000-entry table walked
+       and then re-exported row by row
+   * - ``backpressure``
+     - ``exp_ready`` and ``imp_valid`` toggling, the staging buffer's limit
+       under a stalled stream, end of walk behind returned records
+   * - ``config``
+     - every register, BUSY during walks, clears in mid-traffic, imports at
+       each distance from a clearing CONFIG
+   * - ``reexport``
+     - updates after the main pass, flagged-only walks, a closed entry sent
+       as state NONE, empty walks ending with their end-of-walk record
+   * - ``scrub``
+     - idle entries across a stamp wrap at short ticks
+   * - ``parity``
+     - ``ERROR_INJECT`` on key and action words
+   * - ``reset``
+     - reset alone, in mid-traffic, at the 4-cycle minimum, from a random
+       start, with an access in the first cycle after each
+   * - ``cases``
+     - the reference model's 262 directed requests and responses
+
+Each check of the bench was seen to fail on a faulty copy of the RTL: a
+response one cycle late, a wrong status code, a wrong field in returned
+records, ``imp_ready`` rising early or falling late around a clear. The
+four-state reset check (``tests/xprop/run.sh``) fails from an unknown
+reset.
+
+Mutants
+-------
+
+Measured with ``signoff run --only mutants`` at commit c2bc1be.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+   * - ``ftm_top``
+     - 27
+     - 18
+   * - ``ftm_bank``
+     - 27
+     - 16
+   * - ``ftm_migrate``
+     - 29
+     - 20
+
+Survivors that no port can show, by reasoning on the RTL and not by proof:
+
+- Bank: a reject raised together with a dropped NONE insert, which the
+  landed pulse overrides; a permuted order of the clear's row writes; three
+  ``clearing`` guards on paths that no operation reaches while the bank
+  clears; an insert slot with nothing loaded, which the scheduler never
+  issues; the walk-done bit of an idle bank, used only after a walk start.
+- Migration partition: the end-of-walk record committed earlier than a
+  returned record, an order that the specification leaves free.
+- Top: a flag clear at a cursor row that only rests at row 0, and a walk
+  slot issued only when free by the same rule in the bank.
+
+Survivors that the specification does not yet bound, so no test can catch
+them:
+
+- a scrub delayed by one tick, or an old way skipped for one scrub pass
+  (no pass-time bound tight enough for a short run);
+- row-cache entry 1 of one bank never hitting, which costs free slots but
+  gives correct results (no stated slot rate for two cached rows).
+
+Model findings
+--------------
+
+The Murphi models' counterexamples (model/README.rst) are covered as
+follows: a stale walk-done bit before a walk starts by the workload and
+reexport runs (no record may follow ``exp_last``), a row passed by a bank
+that finished while another still walks by the reexport run, the staging
+limit under long stalls by the backpressure run, the loading lookup's
+answer from macro data by the two_flows cache cases. The cancel and
+single-scrub-read rules of the bank pipeline are checked by the scrub run
+only indirectly, through ages, and have no directed sequence yet.
+
+Not run
+-------
+
+Gate-level simulation, coverage in CI, the scan shift simulation through
+every chain and equivalence are not run yet. Coverage at the top, run once
+outside CI with ``signoff run --only coverage`` at commit ce0eecd, reached
+99.8% of lines and 99.7% of branches.
