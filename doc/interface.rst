@@ -345,11 +345,11 @@ most 320 cycles after it. An import record that the insert engine takes
 between the CONFIG's acceptance and the start of the clear counts as in
 progress and is returned as rejected. Records still waiting in the import
 staging buffer when the clear starts are hashed with the new key and mask
-after it. A clear also ends the passed state of every row,
-so after a clear no row is flagged until a full walk has passed it, and only
-a full walk exports the new table. Operations accepted before the CONFIG complete against the old
-table. A clear takes at most 300 cycles from the CONFIG's acceptance to
-``req_ready`` rising.
+after it. A clear also ends the passed state of every row, so after a clear
+no row is flagged until a full walk has passed it, and only a full walk
+exports the new table. Operations accepted before the CONFIG complete against
+the old table. A clear takes at most 300 cycles from the CONFIG's acceptance
+to ``req_ready`` rising.
 
 Reset
 -----
