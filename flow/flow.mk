@@ -114,6 +114,28 @@ $(eval $(call abstract_rules,migrate,ftm_migrate))
 
 top-scan: bank-abstract migrate-abstract top-netlist
 
+# CLOCK TREE AND ROUTING
+define route_rules
+.PHONY: $(1)-cts $(1)-route $(1)-final
+
+$(1)-cts: $(1)-place
+	@$(RUN) $$($(1)_DIR)/10_cts $$($(1)_DIR)/10_cts.odb \
+	  "$$($(1)_DIR)/9_place.odb $$($(1)_COMMON) $(SCRIPTS)/cts.tcl" \
+	  $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/cts.tcl
+
+$(1)-route: $(1)-cts
+	@$(RUN) $$($(1)_DIR)/11_route $$($(1)_DIR)/11_route.odb \
+	  "$$($(1)_DIR)/10_cts.odb $$($(1)_COMMON) $(SCRIPTS)/route.tcl" \
+	  $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/route.tcl
+
+$(1)-final: $(1)-route
+	@$(RUN) $$($(1)_DIR)/12_final $$($(1)_DIR)/final/final.gds \
+	  "$$($(1)_DIR)/11_route.odb $$($(1)_COMMON) $(SCRIPTS)/finish.tcl" \
+	  $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/finish.tcl
+endef
+
+$(eval $(call route_rules,bank,ftm_bank))
+
 # TOP NETLIST
 # The top's netlist without the parameters left on the partitions' black
 # boxes. Early sign-off reads it before the partitions are placed.

@@ -3,8 +3,10 @@ Run records
 
 Placement runs are judged at global placement, legalized in the gate's
 session (``make LEVEL-gate``), at SS with parasitics estimated from
-placement and ideal clocks. Hold is before any hold repair. No run has been
-routed yet, so no DRC count exists.
+placement and ideal clocks. Hold is before any hold repair. Runs past the
+clock tree are judged with propagated clocks: the clock tree row after its
+repair (hold at FF), the route row at global route (hold at SS), and its
+DRC count is the detailed router's.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +121,26 @@ routed yet, so no DRC count exists.
      - not run
      - 103,076 (70%, partitions counted as macros)
 
-The last three rows come from ``make top-place NUM_CORES=8`` on the main
+   * - clock tree, both corners (:doc:`bank_first_route`)
+     - ``ftm_bank``
+     - clock tree
+     - -17.70
+     - -95
+     - +0.05
+     - not read
+     - not run
+     - 12,424 (56%)
+   * - first route (:doc:`bank_first_route`)
+     - ``ftm_bank``
+     - detailed route, stopped in its second pass
+     - -133.90
+     - -8,255
+     - +0.43
+     - 0 (global route)
+     - 10,889 after the first pass
+     - 12,424 (56%)
+
+The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
 top is timed against the partitions' placed views, so its slack leaves out
 the paths inside them.

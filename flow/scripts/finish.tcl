@@ -1,0 +1,36 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+set ::clock_tree_built 1
+open_stage 11_route
+
+# FILL
+# Plain fillers only, because decap cells dropped in after routing can
+# break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# DATABASE AND DEF
+set final $build/final
+file mkdir $final
+write_db $final/final.odb
+write_def $final/final.def
+
+# GDS
+# The KLayout technology names its LEFs relative to the DEF, or the merge
+# loses the vias with only a warning. The platform has no GDS for the
+# fakerams, so their cells stay empty, as in the stock flow.
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform/KLayout/asap7.lyt \
+  --output $final/klayout.lyt \
+  --lef-files {*}$lefs \
+  --reference-dir $final
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz \
+  -rd design_name=$level \
+  -rd in_def=$final/final.def \
+  -rd in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  -rd seal_file= \
+  -rd out_file=$final/final.gds \
+  -rd tech_file=$final/klayout.lyt \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
