@@ -1,9 +1,11 @@
 include flow/flow.mk
 include model/murphi/model.mk
+include tests/scan/scan.mk
 
-.PHONY: place check
+.PHONY: place check targets
 place: bank-place migrate-place top-place
 check: bank-check migrate-check top-check
+targets: bank-targets migrate-targets top-targets ir-split
 
 # LANDING CHECKS
 .PHONY: ci

@@ -23,14 +23,15 @@ start_check() {
 # A signoff verdict of FAIL or ERROR exits non-zero, OPEN and PARTIAL exit 0.
 for level in ftm_top ftm_bank ftm_migrate; do
   start_check "function-$level" signoff run signoff/$level.toml -j 3 \
-    --only lock,design,bench,mutants --out build/signoff/ci-function-$level
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-$level
 done
 
 # FLOW AND CONSTRAINTS
-# The bank is placed and gated, the other levels are judged on their
-# synthesized netlists.
+# The bank is placed and gated, its chains are shifted through, and the
+# other levels are judged on their synthesized netlists.
 flow_and_early() {
   make --no-print-directory ci-flow NUM_CORES=4 || return 1
+  make --no-print-directory bank-scan-sim scan-sim-cases SCAN_STAGE=9_place || return 1
   signoff run signoff/ftm_bank.toml --early build/ftm_bank/8_global_place.odb \
     --out build/signoff/ci-early-ftm_bank || return 1
   make --no-print-directory migrate-synth top-netlist NUM_CORES=4 || return 1
