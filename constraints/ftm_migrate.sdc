@@ -60,9 +60,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Crossbar and cfg_ ports: the top's wire gets 40% of the period.
+# Inputs come from the top's registers, whose clock-to-output and wire take
+# 30 ps or more at FF. The top's own timing holds it to that minimum, and
+# the partition's input registers need no hold buffers for the rest.
 set budget [dict get {func 336 shift 2000} $mode]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

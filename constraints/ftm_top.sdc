@@ -22,6 +22,10 @@ if {![info exists ::env(FTM_SCAN_ENABLE_FREE)]} {
   # A free scan_en has no setup path at the functional period: it is
   # constant in capture and has the shift period in shift.
   set_false_path -setup -from [get_ports scan_en]
+  # The scan reorder joins flops by clock arrival, so a top chain can hop
+  # some 400 um. Those hops shift at 10 ns, and timed at the functional
+  # period they would draw setup repair for nothing.
+  set_false_path -setup -to [get_pins -hierarchical */SI]
 }
 
 # DERATES

@@ -80,6 +80,33 @@ outputs are launched on the rising edge of ``clk``.
 A transfer takes place on a rising edge where valid and ready are both high.
 ``req_ready`` and ``imp_ready`` do not depend combinationally on any input.
 
+Pin order
+~~~~~~~~~
+
+The flow pins face the match-action stage, which abuts the south edge, and
+stand in its order from west to east. The flow reads the order from
+``flow/pin_order/match_action.txt`` and the floorplan check holds the placed
+pins to it. The pins alternate between M5 and M7 and are spread evenly
+under the port region, west of the clock, reset and scan pins. The stream
+pins stand further east, each right under the migration partition's pin of
+the same name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position, west to east
+     - pins
+   * - 1
+     - ``req_valid``
+   * - 2
+     - ``req_ready``
+   * - 3 to 226
+     - ``req_data[0]`` to ``req_data[223]``
+   * - 227
+     - ``rsp_valid``
+   * - 228 to 327
+     - ``rsp_data[0]`` to ``rsp_data[99]``
+
 Request format
 --------------
 

@@ -403,6 +403,15 @@ height fixed by the top's floorplan:
 Channels between partitions are 5.4 um, inside the 10 um limit, and carry
 no cells beyond buffers.
 
+``make top-targets`` checks the final top against these figures. It measures
+every free strip between facing partition edges, and between a partition and
+the core edge that it faces. The crossbar column and the port region hold the
+top's own logic, so the top's settings name them and they are not held to the
+channel limit. The same check holds the outline's width over its height to a
+window around 2:1, and the SLVT share of every level (``make bank-targets``
+and the like) to the 35% target, counting every cell except fill, decap and
+tap cells.
+
 Inside a bank the macros stand in columns away from the port edge, with
 their pins (all on the macro's west edge, M4) facing the logic, key macros
 nearest the compare logic. A mirrored bank (``MY``) keeps that order towards
@@ -444,6 +453,12 @@ typical only.
   gets 40% of the period, 336 ps, outside the partition. The top's own
   crossbar registers stand beside each bank's port edge, so that wire is
   short and the 336 ps hold about 300 ps of buffered wire.
+- Hold at partition inputs: the crossbar, insert and configuration inputs
+  come from the top's registers, so a partition takes 30 ps as their
+  earliest change after the clock (a flop's clock-to-output at FF and a
+  short wire). The top's own timing holds that minimum, and the partitions'
+  input registers need no hold buffers for it. Stream inputs keep 0 ps,
+  because they come from the top's pins through a port buffer only.
 - Migration partition streams: the top gives 420 ps outside its pins. The
   top's own path from pin to partition adds about 60 ps, estimated for the
   pins standing right above the partition, so those ports get 480 ps outside.
@@ -464,9 +479,36 @@ on ``scan_en``. Every flop is swapped for the kit's scan flop after synthesis
 and stitched into eight chains per level by location. The scan flop has only
 an inverted output, so every stage inverts the shifted data.
 
-The top's clock tree will drive each partition's ``clk`` pin and balance the
-partitions' own insertion delay, taken from their timing views, against the
-top's port and crossbar registers.
+Clock trees
+-----------
+
+Every level builds its tree from its own ``clk`` pin, in the same steps.
+
+1. Clock gate split. Each wide register's gate is split into copies that
+   drive at most 16 flops each (ICGx4), placed among their flops, so that a
+   gate stands in the tree as a leaf driver. The bank's 24 gates become 249,
+   the migration partition's 12 become 181.
+2. Tree. The tree builder builds one register tree from ``clk`` with BUFx4
+   to BUFx12, the split gates counted as sinks like the flops. The small
+   trees that it puts below each gate are removed, so that the gate drives
+   its flops itself.
+3. Leaf balance. Behind a gate, flops come one gate delay later than the
+   free flops (45 ps in the migration partition). The flops of each free
+   leaf net are moved behind one more buffer a round until they are within
+   8 ps of the gated flops' mean.
+4. SRAMs. Their clock pins are kept off the tree builder, which would give
+   them a tree of their own, and each is driven by a copy of the nearest
+   leaf buffer fed from one level above the leaf.
+5. Scan reorder. Each chain keeps its flops but is restitched leaf net by
+   leaf net in order of falling clock arrival, so that no shift path runs
+   from an early clock into a later one.
+
+At the top, each partition's ``clk`` pin gets a buffer of its own, fed from
+the clock port ahead of the root buffer. The partitions' registers sit behind
+their own trees (the mean arrival that each partition's views record), so
+buffers are added ahead of the top's root buffer, or ahead of a partition's
+buffer, until the top's flops and every partition's registers come within
+8 ps of each other at SS.
 
 Power
 -----
@@ -478,6 +520,11 @@ for the IR analysis is 5 mW per 256x128, 3 mW per 256x64 and 4 mW per
 buffers. Banks carry their grid up to M6 and the migration partition up to
 M5, with supply pins on those layers, and the top joins them from its own
 straps.
+
+Sign-off judges each level's drop against its own share. ``make ir-split``
+reads the three levels' sign-off results and adds the worst partition's drop
+to the top's, rail by rail, against the 3% limit. The two drops add, because
+a partition's grid is fed from the top's grid at the partition's supply pins.
 
 Export bound
 ------------

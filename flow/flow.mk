@@ -7,7 +7,13 @@ BUILD ?= $(PROJECT_ROOT)/build
 export BUILD
 ORFS_WORK = $(BUILD)/flow/orfs
 RUN = nice $(PROJECT_ROOT)/flow/run_stage.sh
-OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+# THREADS
+# Every stage runs at a fixed thread count, which its stamp records, so
+# that a run repeats exactly: 4 through placement, 8 from the clock tree on.
+PLACE_THREADS := 4
+ROUTE_THREADS := 8
+OPENROAD = openroad -exit -no_init -threads $(PLACE_THREADS)
+ROUTE_OPENROAD = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 # The platform's list is replaced as a whole on the command line. DFFHQx4
 # has no scan twin.
@@ -24,13 +30,13 @@ $(1)_NETLIST = $(ORFS_WORK)/results/asap7/$(2)/base/1_2_yosys.v
 $(1)_COMMON = $(SCRIPTS)/load.tcl $(PROJECT_ROOT)/flow/$(2)/settings.tcl $(PROJECT_ROOT)/constraints/$(2).sdc $$($(1)_VIEWS)
 $(1)_ENV = env LEVEL=$(2) NETLIST=$$($(1)_NETLIST)
 
-.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-macros $(1)-pins $(1)-taps $(1)-pdn $(1)-global-place $(1)-place $(1)-check $(1)-gate $(1)-picture
+.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-macros $(1)-pins $(1)-taps $(1)-pdn $(1)-global-place $(1)-place $(1)-check $(1)-targets $(1)-gate $(1)-picture
 
 $(1)-synth:
 	@$(RUN) $$($(1)_DIR)/1_synth $$($(1)_NETLIST) \
 	  "$$(RTL) $(PROJECT_ROOT)/flow/common.mk $(PROJECT_ROOT)/flow/$(2)/config.mk" \
 	  sh -c 'rm -rf $(ORFS_WORK)/*/asap7/$(2) && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(2)/config.mk \
-	    WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $$($(1)_NETLIST)'
+	    WORK_HOME=$(ORFS_WORK) NUM_CORES=$(PLACE_THREADS) DONT_USE_CELLS="$(DONT_USE)" $$($(1)_NETLIST)'
 
 $(1)-scan: $(1)-synth
 	@$(RUN) $$($(1)_DIR)/2_scan $$($(1)_DIR)/2_scan.odb \
@@ -75,6 +81,11 @@ $(1)-place: $(1)-global-place
 $(1)-check: $(1)-place
 	$$($(1)_ENV) $(OPENROAD) $(PROJECT_ROOT)/flow/check_floorplan.tcl
 
+# Judged on the final layout, which this target does not build. The check
+# fails when it is missing.
+$(1)-targets:
+	$$($(1)_ENV) CHECK_DATABASE=$$($(1)_DIR)/final/final.odb $(OPENROAD) $(PROJECT_ROOT)/flow/check_targets.tcl
+
 $(1)-picture: $(1)-place
 	QT_QPA_PLATFORM=offscreen $$($(1)_ENV) nice $(OPENROAD) $(SCRIPTS)/picture.tcl > $$($(1)_DIR)/picture.log 2>&1
 
@@ -92,7 +103,9 @@ top_FLOORPLAN = $(PROJECT_ROOT)/flow/ftm_top/floorplan.tcl
 bank_PDN = $(SCRIPTS)/pdn.tcl
 migrate_PDN = $(SCRIPTS)/pdn.tcl
 top_PDN = $(PROJECT_ROOT)/flow/ftm_top/pdn.tcl
-top_VIEWS = $(foreach level,ftm_bank ftm_migrate,$(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib $(BUILD)/$(level)/$(level)_fast.lib)
+top_VIEWS = $(foreach level,ftm_bank ftm_migrate,$(if $(filter placed,$(TOP_VIEWS)),\
+  $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib $(BUILD)/$(level)/$(level)_fast.lib,\
+  $(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_slow.lib $(BUILD)/$(level)/views/$(level)_fast.lib))
 top_PIN_INPUTS = $(PROJECT_ROOT)/flow/pin_order/match_action.txt
 
 $(eval $(call level_rules,bank,ftm_bank))
@@ -112,29 +125,63 @@ endef
 $(eval $(call abstract_rules,bank,ftm_bank))
 $(eval $(call abstract_rules,migrate,ftm_migrate))
 
-top-scan: bank-abstract migrate-abstract top-netlist
+# FINAL VIEWS
+# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of a routed level,
+# for the top and for hand-off. One session a corner.
+define view_rules
+.PHONY: $(1)-views
+$(1)-views: $(1)-final
+	@$(RUN) $$($(1)_DIR)/14_views $$($(1)_DIR)/views/$(2)_fast.lib \
+	  "$$($(1)_DIR)/final/final.odb $$($(1)_DIR)/final/final.gds $$($(1)_COMMON) $(SCRIPTS)/views.tcl" \
+	  sh -c "$$($(1)_ENV) VIEW_CORNER=slow $(ROUTE_OPENROAD) $(SCRIPTS)/views.tcl && \
+	    $$($(1)_ENV) VIEW_CORNER=typical $(ROUTE_OPENROAD) $(SCRIPTS)/views.tcl && \
+	    $$($(1)_ENV) VIEW_CORNER=fast $(ROUTE_OPENROAD) $(SCRIPTS)/views.tcl"
+endef
+
+$(eval $(call view_rules,bank,ftm_bank))
+$(eval $(call view_rules,migrate,ftm_migrate))
+$(eval $(call view_rules,top,ftm_top))
+
+# The top is built on the routed partitions' views, or with TOP_VIEWS=placed
+# on the placed partitions' views, to start it early.
+TOP_VIEWS ?= final
+export TOP_VIEWS
+top-scan: $(if $(filter placed,$(TOP_VIEWS)),bank-abstract migrate-abstract,bank-views migrate-views) top-netlist
 
 # CLOCK TREE AND ROUTING
 define route_rules
-.PHONY: $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
 
 $(1)-cts: $(1)-place
 	@$(RUN) $$($(1)_DIR)/10_cts $$($(1)_DIR)/10_cts.odb \
-	  "$$($(1)_DIR)/9_place.odb $$($(1)_COMMON) $(SCRIPTS)/cts.tcl" \
-	  $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/cts.tcl
+	  "$$($(1)_DIR)/9_place.odb $$($(1)_COMMON) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/scan_reorder.tcl $(wildcard $(PROJECT_ROOT)/flow/$(2)/clock.tcl)" \
+	  $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/cts.tcl
 
 $(1)-route: $(1)-cts
 	@$(RUN) $$($(1)_DIR)/11_route $$($(1)_DIR)/11_route.odb \
 	  "$$($(1)_DIR)/10_cts.odb $$($(1)_COMMON) $(SCRIPTS)/route.tcl" \
-	  $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/route.tcl
+	  $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/route.tcl
 
-$(1)-final: $(1)-route
-	@$(RUN) $$($(1)_DIR)/12_final $$($(1)_DIR)/final/final.gds \
-	  "$$($(1)_DIR)/11_route.odb $$($(1)_COMMON) $(SCRIPTS)/finish.tcl" \
-	  $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/finish.tcl
+$(1)-eco: $(1)-route
+	@$(RUN) $$($(1)_DIR)/12_eco $$($(1)_DIR)/12_eco.odb \
+	  "$$($(1)_DIR)/11_route.odb $$($(1)_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl" \
+	  $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco.tcl
+
+$(1)-final: $(1)-eco
+	@$(RUN) $$($(1)_DIR)/13_final $$($(1)_DIR)/final/final.gds \
+	  "$$($(1)_DIR)/12_eco.odb $$($(1)_COMMON) $(SCRIPTS)/finish.tcl" \
+	  $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/finish.tcl
 endef
 
 $(eval $(call route_rules,bank,ftm_bank))
+$(eval $(call route_rules,migrate,ftm_migrate))
+$(eval $(call route_rules,top,ftm_top))
+
+# IR SPLIT
+# The levels' sign-off IR results against the split of the limit
+.PHONY: ir-split
+ir-split:
+	python3 $(PROJECT_ROOT)/flow/check_ir_split.py $(BUILD)/signoff
 
 # TOP NETLIST
 # The top's netlist without the parameters left on the partitions' black
@@ -145,3 +192,32 @@ top-netlist: top-synth
 	  "$(top_NETLIST) $(SCRIPTS)/strip_parameters.tcl" \
 	  tclsh $(SCRIPTS)/strip_parameters.tcl $(top_NETLIST) $(top_DIR)/1_synth.v ftm_bank ftm_migrate
 top_ENV = env LEVEL=ftm_top NETLIST=$(top_DIR)/1_synth.v
+
+# FLAT TIMING
+# Every level's sign-off netlist and parasitics in one session per corner
+# and mode. FLAT_LAYOUTS names the sign-off folders, % standing for the
+# level. Not run in CI, because the final layouts are not built there.
+FLAT_LAYOUTS ?= $(BUILD)/signoff/%
+FLAT_OUT ?= $(BUILD)/flat
+# Loaded drivers that may lack parasitics
+FLAT_UNANNOTATED ?= 0
+FLAT_ENV = FLAT_TOP=$(subst %,ftm_top,$(FLAT_LAYOUTS)) FLAT_BANK=$(subst %,ftm_bank,$(FLAT_LAYOUTS)) \
+  FLAT_MIGRATE=$(subst %,ftm_migrate,$(FLAT_LAYOUTS)) FLAT_OUT=$(FLAT_OUT) \
+  FLAT_UNANNOTATED=$(FLAT_UNANNOTATED) NUM_CORES=$(NUM_CORES)
+.PHONY: flat-timing flat-cases flat-inputs
+flat-timing:
+	@$(FLAT_ENV) $(PROJECT_ROOT)/flow/flat_timing.sh
+
+flat-cases:
+	@$(FLAT_ENV) $(PROJECT_ROOT)/flow/flat_timing.sh cases
+
+# Stand-ins for the sign-off folders, from the placed databases and the
+# partition views they were placed on, for use with
+# FLAT_LAYOUTS=build/flat/placed/% until the levels are routed.
+flat-inputs:
+	@mkdir -p $(BUILD)/flat; for level in ftm_bank ftm_migrate ftm_top; do \
+	  env LEVEL=$$level TOP_VIEWS=placed FLAT_INPUTS=$(BUILD)/flat/placed nice $(OPENROAD) \
+	    $(SCRIPTS)/flat_inputs.tcl > $(BUILD)/flat/inputs_$$level.log 2>&1 \
+	    || { tail -5 $(BUILD)/flat/inputs_$$level.log; echo "flat-inputs: $$level failed" >&2; exit 1; }; \
+	  echo "flat-inputs: $$level written"; \
+	done

@@ -121,7 +121,7 @@ DRC count is the detailed router's.
      - not run
      - 103,076 (70%, partitions counted as macros)
 
-   * - clock tree, both corners (:doc:`bank_first_route`)
+   * - clock tree, both corners (record "Bank clock tree and first route")
      - ``ftm_bank``
      - clock tree
      - -17.70
@@ -130,7 +130,7 @@ DRC count is the detailed router's.
      - not read
      - not run
      - 12,424 (56%)
-   * - first route (:doc:`bank_first_route`)
+   * - first route (record "Bank clock tree and first route")
      - ``ftm_bank``
      - detailed route, stopped in its second pass
      - -133.90
@@ -140,6 +140,17 @@ DRC count is the detailed router's.
      - 10,889 after the first pass
      - 12,424 (56%)
 
+   * - flat timing on placed stand-ins, SS, ``func`` (record "Flat timing
+       on the placed levels")
+     - all three, flat
+     - detailed placement, session trees
+     - -115.8
+     - -40,521
+     - -181.8
+     - not read
+     - not run
+     - 107,166 instances
+
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
 top is timed against the partitions' placed views, so its slack leaves out
@@ -147,3 +158,6 @@ the paths inside them.
 
 The pictures show each placed level with cells and macros only:
 ``ftm_bank_place.png``, ``ftm_migrate_place.png`` and ``ftm_top_place.png``.
+
+The scan shift simulation of the placed levels has its own record, "Scan
+shift simulation of the placed levels".

@@ -29,7 +29,7 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.336]
+input_ns = [0.030, 0.336]
 output_ns = [0.0, 0.336]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
@@ -37,7 +37,7 @@ load_ff = 8.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.030, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0

@@ -34,6 +34,12 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "ftm_bank"
+lef = "build/ftm_bank/views/ftm_bank.lef"
+gds = "build/ftm_bank/views/ftm_bank.gds"
+lib = { slow = "build/ftm_bank/views/ftm_bank_slow.lib", typical = "build/ftm_bank/views/ftm_bank_typical.lib", fast = "build/ftm_bank/views/ftm_bank_fast.lib" }
 
 [[macro]]
 name = "ftm_migrate"
+lef = "build/ftm_migrate/views/ftm_migrate.lef"
+gds = "build/ftm_migrate/views/ftm_migrate.gds"
+lib = { slow = "build/ftm_migrate/views/ftm_migrate_slow.lib", typical = "build/ftm_migrate/views/ftm_migrate_typical.lib", fast = "build/ftm_migrate/views/ftm_migrate_fast.lib" }

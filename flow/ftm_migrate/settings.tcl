@@ -17,6 +17,11 @@ set crossbar_layers {M4}
 set top_routing_layer M5
 set supply_pin_layer M5
 
+# ROUTING
+# Four routing layers only. With the bank's 0.30 and 0.20 on M2 and M3 the
+# global route still had overflow after 40 extra rounds.
+set routing_adjustments {M2 0.15 M3 0.10 M4-M5 0.05}
+
 # PLACEMENT
 set place_density 0.65
 set scan_chains 8

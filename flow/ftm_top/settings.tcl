@@ -1,10 +1,15 @@
 # PARTITIONS
 set macro_masters {ftm_bank ftm_migrate}
-set partition_views [dict create \
-  ftm_bank [dict create lef $build/../ftm_bank/ftm_bank.lef \
-    slow $build/../ftm_bank/ftm_bank_slow.lib fast $build/../ftm_bank/ftm_bank_fast.lib] \
-  ftm_migrate [dict create lef $build/../ftm_migrate/ftm_migrate.lef \
-    slow $build/../ftm_migrate/ftm_migrate_slow.lib fast $build/../ftm_migrate/ftm_migrate_fast.lib]]
+set partition_views {}
+foreach partition $macro_masters {
+  set views $build/../$partition/views
+  if {[info exists ::env(TOP_VIEWS)] && $::env(TOP_VIEWS) eq "placed"} {
+    set views $build/../$partition
+  }
+  dict set partition_views $partition [dict create lef $views/$partition.lef \
+    slow $views/${partition}_slow.lib typical $views/${partition}_typical.lib fast $views/${partition}_fast.lib \
+    gds $views/$partition.gds]
+}
 
 # OUTLINE
 # The outline follows from the partitions' own outlines, the column and the
@@ -33,3 +38,12 @@ set scan_chains 8
 # CHECKS
 set pin_sides {* bottom}
 set macro_orientations {u_bank0 R0 u_bank2 R0 u_bank1 MY u_bank3 MY u_migrate R0}
+
+# The outline follows from the partitions, so its ratio can drift from the
+# plan's 2:1 as they change. The window still leaves the south edge clearly
+# the long one.
+set outline_ratio {1.8 2.2}
+set channel_limit 10.0
+# Strips between partitions that hold the top's own logic (the crossbar
+# column and the port region), not plain channels
+set logic_strips {{u_bank0 u_bank1} {u_bank2 u_bank3} {u_bank0 core_south} {u_migrate core_west}}

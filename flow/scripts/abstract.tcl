@@ -18,6 +18,9 @@ clock_tree_synthesis -sink_clustering_enable \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
+set file [open $build/${level}_$corner.latency w]
+puts $file [mean_clock_arrival clk]
+close $file
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 if {$corner eq "slow"} {

@@ -23,23 +23,53 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # its buffer limit on the scan paths between the gated and free branches.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
+# CLOCK GATE SPLIT
+# Each gate drives hundreds of flops, and the tree builder gave the gated
+# branches 120 to 180 ps of their own below the gate, which it balanced
+# against the free flops only to 285 ps. Split into copies of at most 16
+# flops each, placed among their flops, the gates act as leaf drivers. The
+# x4 gate keeps the clock slew at 16 flops under 60 ps at SS.
+source $root/flow/scripts/clock_gates.tcl
+split_clock_gates 16 ICGx4_ASAP7_75t_L
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # MACRO CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own with the
 # clock gates, balanced apart from the flops. Their clock pins are taken off
 # the clock net here and hung on the register tree once it is built.
 set macro_clock_pins {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && ![dict exists $partition_views $master]} {
     set pin [$inst findITerm clk]
     lappend macro_clock_pins $pin [$pin getNet]
     $pin disconnect
   }
 }
 
+# LEVEL STEPS
+# A level can add steps of its own around the tree, such as the top's for
+# its partitions' clock pins.
+proc level_step {name} {
+  if {[info procs ::$name] ne ""} {
+    $name
+  }
+}
+if {[file exists $root/flow/$level/clock.tcl]} {
+  source $root/flow/$level/clock.tcl
+}
+level_step partition_pins_off
+
 # CLOCK TREE
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# The split gates are sinks of the register tree like the flops. With
+# their insertion delay counted, the tree builder puts them on a tree of
+# their own, balanced against the flops to 80 ps in the bank.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L
+flatten_gated_trees
 
 # Leaf nets of the register tree below a net. The tree builder also puts
 # the clock gates on a tree of their own, so only nets that reach a flop
@@ -107,6 +137,8 @@ foreach {pin clock_net} $macro_clock_pins {
     [ord::dbu_to_microns [lindex $nearest 0]]]
   incr index
 }
+
+level_step partition_pins_on
 detailed_placement
 global_connect
 
@@ -116,7 +148,29 @@ global_connect
 set ::clock_tree_built 1
 read_constraints $root/constraints/$level.sdc
 set_propagated_clock [all_clocks]
+
+# LEAF BALANCE
+# Behind a gate, flops come one gate delay later than the free ones, 45 ps
+# in the migration partition.
+balance_free_leaves BUFx4_ASAP7_75t_L 8 4
+detailed_placement
+
+level_step partition_balance
 estimate_parasitics -placement
+
+# Clock arrivals at the flops in 10 ps bins, the latest corner's
+proc report_flop_arrivals {} {
+  set bins {}
+  foreach inst [[block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      dict incr bins [expr {int($arrival / 10) * 10}]
+    }
+  }
+  foreach bin [lsort -integer [dict keys $bins]] {
+    puts [format "flop clock arrival %4d to %4d ps: %5d" $bin [expr {$bin + 10}] [dict get $bins $bin]]
+  }
+}
 
 proc report_corners {title} {
   puts $title
@@ -129,9 +183,13 @@ proc report_corners {title} {
   report_tns
 }
 
-report_clock_skew
-report_clock_latency
+report_flop_arrivals
 report_corners "Timing after the tree"
+
+source $root/flow/scripts/scan_reorder.tcl
+reorder_scan_chains $scan_chains
+estimate_parasitics -placement
+report_corners "Timing after the scan reorder"
 
 # TIMING REPAIR
 # Hold gets a margin because the top's flat timing reads hold inside a
@@ -148,8 +206,7 @@ estimate_parasitics -placement
 set report $build/10_cts_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
-report_clock_skew
-report_clock_latency
+report_flop_arrivals
 report_corners "Timing after repair"
 report_design_area
 report_check_types -max_slew -max_capacitance -violators

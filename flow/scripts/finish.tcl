@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 set ::clock_tree_built 1
-open_stage 11_route
+open_stage 12_eco
 
 # FILL
 # Plain fillers only, because decap cells dropped in after routing can
@@ -24,11 +24,15 @@ exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --output $final/klayout.lyt \
   --lef-files {*}$lefs \
   --reference-dir $final
+set gds_files [list $platform/gds/asap7sc7p5t_28_L_220121a.gds]
+dict for {partition views} $partition_views {
+  lappend gds_files [dict get $views gds]
+}
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz \
   -rd design_name=$level \
   -rd in_def=$final/final.def \
-  -rd in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  -rd in_files=[join $gds_files] \
   -rd seal_file= \
   -rd out_file=$final/final.gds \
   -rd tech_file=$final/klayout.lyt \

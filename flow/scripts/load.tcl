@@ -6,7 +6,6 @@ if {[info exists ::env(BUILD)]} {
 }
 set build $build_root/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count $::env(NUM_CORES)
 set ::env(FTM_SCAN_ENABLE_FREE) 1
 suppress_message STA 1212
 source $root/flow/$level/settings.tcl
@@ -17,7 +16,7 @@ set corner slow
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
 }
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set libraries [list \
   $platform/lib/NLDM/asap7sc7p5t_AO_LVT_${tag}_nldm_211120.lib.gz \
   $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${tag}_nldm_220122.lib.gz \
