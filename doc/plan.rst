@@ -395,10 +395,15 @@ height fixed by the top's floorplan:
   which 8,427 um2 are the eight macros (four 16.72 x 84 um key macros and
   four 16.72 x 42 um action macros). At 52% and a core height of 97.8 um the
   core is about 225 um wide, so the bank is about 227 x 100 um.
-- Migration partition. About 4,650 um2 at 54% and a 51.8 um core give about
-  178 x 54 um. Its two 33.25 x 46.8 um staging macros stand at its ends.
+- Migration partition. About 4,900 um2 at 54% and a 68 um core give about
+  136 x 70 um. Its two 33.25 x 46.8 um staging macros stand side by side at
+  its east end, flush with the north edge and with their pins to the west.
+  Only M5 runs above them, so the far (import) macro's wires run down the
+  20 um channel between the two and leave through the 21 um strip south of
+  both. A 54 um outline left that strip 3 um wide, and its global route did
+  not clear 15,697 overflows; a 10 um channel kept 395.
 - Top. Two banks and the column give 2 x 227 + 80 + 2 x 5.4 um of channel,
-  about 548 um. Two bank rows and the south strip give about 272 um.
+  about 548 um. Two bank rows and the south strip give about 288 um.
 
 Channels between partitions are 5.4 um, inside the 10 um limit, and carry
 no cells beyond buffers.

@@ -111,10 +111,45 @@ answer from macro data by the two_flows cache cases. The cancel and
 single-scrub-read rules of the bank pipeline are checked by the scrub run
 only indirectly, through ages, and have no directed sequence yet.
 
+Coverage
+--------
+
+CI runs the sign-off coverage check at every level. On the RTL of commit
+ce0eecd, unchanged since, it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``ftm_top``
+     - 99.8%
+     - 99.7%
+   * - ``ftm_bank``
+     - 100%
+     - 100%
+   * - ``ftm_migrate``
+     - 99.3%
+     - 99.0%
+
+The lines not covered at the top are two lines of the insert path's case
+statement in ``ftm_migrate_insert``.
+
+Scan shift
+----------
+
+``make bank-scan-sim`` (and ``migrate-``, ``top-``) writes a level's netlist
+from its database, traces the eight chains and shifts a pseudo-random
+sequence and flushes of zeros and ones through them in Verilator with the
+kit's cells. Each chain must return every bit after exactly its number of
+flops, with the polarity its inverting stages give. CI runs it on the placed
+bank, and shows that two edited bank databases (a cut chain and a scan
+enable tied low) fail. The run record "Scan shift simulation of the placed
+levels" gives the first results.
+
 Not run
 -------
 
-Gate-level simulation, coverage in CI, the scan shift simulation through
-every chain and equivalence are not run yet. Coverage at the top, run once
-outside CI with ``signoff run --only coverage`` at commit ce0eecd, reached
-99.8% of lines and 99.7% of branches.
+Gate-level simulation and equivalence run only in the full sign-off runs,
+outside CI.

@@ -1,12 +1,19 @@
 # OUTLINE
+# The staging macros stand side by side with their pins to the west and
+# only M5 above them, so the import macro's wires leave through a strip
+# south of both. At a height of 54 um that strip was 3 um and the global
+# route kept 15,697 overflows (10,847 on M2, 4,844 on M4); at 70.2 um it
+# is 21 um.
 set utilization 0.54
-set die_height 54.0
+set die_height 70.2
 set core_margin 1.08
 
 # MACROS
 set macro_masters {fakeram7_64x256}
 set partition_views {}
-set macro_channel 10.0
+# The import macro's pins face this channel, and its wires run down it to
+# the south strip. At 10 um it kept 395 overflows on M3 and M5.
+set macro_channel 20.0
 set macro_halo 2.0
 
 # PINS

@@ -74,7 +74,11 @@ proc split_clock_gates {limit master_name} {
 }
 
 # The tree builder puts a small tree of its own below each split gate. It
-# is taken out, so that the gate drives its flops itself.
+# is taken out, so that the gate drives its flops itself. The gate's net
+# then is a leaf net and loses the tree builder's wide spacing rule: kept
+# on some 250 leaf nets a partition, it tripled the detailed router's time
+# in the bank and left the migration partition's global route with
+# overflow.
 proc gated_sinks {net} {
   set sinks {}
   set buffers {}
@@ -105,6 +109,7 @@ proc flatten_gated_trees {} {
       continue
     }
     set gated [[$gate findITerm GCLK] getNet]
+    $gated setNonDefaultRule NULL
     lassign [gated_sinks $gated] sinks buffers
     foreach sink $sinks {
       if {[$sink getNet] ne $gated} {
