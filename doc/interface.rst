@@ -84,7 +84,8 @@ Pin order
 ~~~~~~~~~
 
 The flow pins face the match-action stage, which abuts the south edge, and
-stand in its order from west to east. The flow reads the order from
+stand in its order from west to east. The order is frozen with the RTL
+(Rhea-FTM plan, section RTL freeze). The flow reads the order from
 ``flow/pin_order/match_action.txt`` and the floorplan check holds the placed
 pins to it. The pins alternate between M5 and M7 and are spread evenly
 under the port region, west of the clock, reset and scan pins. The stream

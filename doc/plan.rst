@@ -564,3 +564,14 @@ refresh of the bank's registered walk request), so one bank can feed at most
 four entries in seven cycles. Two banks walking at once already exceed the
 crossbar's one entry a cycle, so the walk does not slow down while at least
 two banks still have rows to read.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ce0eecd, declared with the first full pass
+to GDS. The match-action pin order (Rhea-FTM interface specification,
+section Pin order) is frozen with it. The first full pass left setup misses
+of 82 ps in the bank and 42 ps in the migration partition, which we take
+first to the clock tree, whose skew accounts for 72 ps of the bank's worst
+path. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.

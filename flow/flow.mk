@@ -30,7 +30,7 @@ $(1)_NETLIST = $(ORFS_WORK)/results/asap7/$(2)/base/1_2_yosys.v
 $(1)_COMMON = $(SCRIPTS)/load.tcl $(PROJECT_ROOT)/flow/$(2)/settings.tcl $(PROJECT_ROOT)/constraints/$(2).sdc $$($(1)_VIEWS)
 $(1)_ENV = env LEVEL=$(2) NETLIST=$$($(1)_NETLIST)
 
-.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-macros $(1)-pins $(1)-taps $(1)-pdn $(1)-global-place $(1)-place $(1)-check $(1)-targets $(1)-gate $(1)-picture
+.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-macros $(1)-pins $(1)-taps $(1)-pdn $(1)-global-place $(1)-place $(1)-check $(1)-targets $(1)-gate $(1)-picture $(1)-final-picture
 
 $(1)-synth:
 	@$(RUN) $$($(1)_DIR)/1_synth $$($(1)_NETLIST) \
@@ -88,6 +88,9 @@ $(1)-targets:
 
 $(1)-picture: $(1)-place
 	QT_QPA_PLATFORM=offscreen $$($(1)_ENV) nice $(OPENROAD) $(SCRIPTS)/picture.tcl > $$($(1)_DIR)/picture.log 2>&1
+
+$(1)-final-picture:
+	QT_QPA_PLATFORM=offscreen $$($(1)_ENV) nice $(OPENROAD) $(SCRIPTS)/picture_final.tcl > $$($(1)_DIR)/picture_final.log 2>&1
 
 # The gate always runs, since its verdict also rests on the SDC and the
 # test variables.

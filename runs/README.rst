@@ -150,6 +150,51 @@ DRC count is the detailed router's.
      - not read
      - not run
      - 107,166 instances
+   * - split clock gates and leaf balance (record "Clock gate split and leaf balance")
+     - ``ftm_bank``
+     - clock tree
+     - -27.46
+     - not read
+     - +10.00
+     - not read
+     - not run
+     - 12,092 (54%)
+   * - first route, gate nets with the wide-spacing rule (record "First full pass")
+     - ``ftm_bank``
+     - detailed route, stopped in its second pass
+     - -36.47
+     - not read
+     - +10.15
+     - 0 (global route)
+     - 18,214 after the first pass
+     - 12,143 (55%)
+   * - first full pass (record "First full pass")
+     - ``ftm_bank``
+     - sign-off
+     - -81.58
+     - -3,595
+     - +3.78
+     - 0 (global route)
+     - 0
+     - 12,143 (55%)
+   * - 54 um outline, 10 um macro channel (record "First full pass")
+     - ``ftm_migrate``
+     - global route failed
+     - +1.51
+     - not read
+     - +10.02
+     - 15,697 at the first round
+     - not run
+     - 5,210 (57%)
+   * - first full pass (record "First full pass")
+     - ``ftm_migrate``
+     - sign-off
+     - -42.14
+     - -835
+     - +5.17
+     - 0 (global route)
+     - 0
+     - 5,197 (57%)
 
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The

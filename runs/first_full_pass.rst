@@ -1,0 +1,114 @@
+First full pass
+===============
+
+Every level was taken from its netlist to GDS with the stages of
+``make LEVEL-views`` (clock tree, route, ECO report, finish, views) and
+judged by a full ``signoff run signoff/LEVEL.toml --record``, partitions
+first. Stages up to placement ran at four threads and the rest at eight.
+
+Detailed route
+--------------
+
+The bank's first detailed route took 38 minutes for its first pass and
+left 18,214 violations, three times the router's time on the previous
+tree:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18214.
+   [INFO DRT-0267] cpu time = 04:59:01, elapsed time = 00:38:07
+
+The tree builder had given its wide-spacing rule to the nets below each
+clock gate. Once the small trees there were removed, those 253 nets were
+leaf nets with 16 flops each, still routed with double spacing. Taken off
+the rule, the first pass left 7,962 violations and the route was clean
+after its fifth pass (2,773 s for the whole route stage).
+
+The migration partition's global route did not clear its overflow in 50
+extra rounds. With overflow allowed, the first round read 10,847 on M2 and
+4,844 on M4, in the strip south of the staging macros and in the channel
+between them. The import macro's pins face that channel, and only M5
+(vertical) runs above the macros, so its wires had a 3 um strip to leave
+by. A 70.2 um outline (from 54 um, so a 21 um strip) cut the overflow to
+395, all in the 10 um channel, and a 20 um channel cleared it. The route
+was then clean after its sixth pass.
+
+ECO
+---
+
+On the routed bank the resizer stopped on the critical net:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'row_first\[3\]$_DFF_P_/QN' and net '_05138_' at grid (173565, 32205): found route to 1 pins, expected 2
+
+With that step caught, the hold repair added five buffers, and the
+incremental detailed route then crashed (``checkConnectivity break``, a
+segmentation fault). The ECO stage now saves the routed database, reads
+its extracted parasitics from a SPEF and reports the timing, with the
+repair behind a setting that no level sets. Its setup figure equalled
+sign-off's to the picosecond (-81.58 ps in the bank). Read in the same
+session from parasitics extracted there instead, the bank showed +96 ps of
+setup and -25 ps of hold, so only the SPEF reading is used.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ftm_bank``
+     - ``ftm_migrate``
+   * - verdict
+     - FAIL: slack, clocks, electrical
+     - FAIL: structure, slack, clocks, electrical
+   * - setup slack, SS (ps)
+     - -81.6
+     - -42.1
+   * - hold slack, worst corner (ps)
+     - +3.8
+     - +7.9
+   * - clock latency, SS (ps)
+     - 281
+     - 214
+   * - clock skew (ps)
+     - 154
+     - 44
+   * - port skew (ps, limit 42)
+     - 72.6
+     - 30.7
+   * - clock slew at TT (ps, limit 60)
+     - 153.5
+     - 92.4
+   * - utilization
+     - 54.7%
+     - 57.2%
+   * - power (mW)
+     - 67.8
+     - 18.7
+   * - static IR drop (limit 1%)
+     - 0.98%
+     - 0.25%
+   * - DRC, LVS
+     - clean
+     - clean
+   * - mutants (all, control)
+     - 90%, 80%
+     - 96.7%, 100%
+
+The bank's worst setup path runs from ``row_first`` through the hit select
+and a buffer tree that fans out to the response registers across the
+bank's width. Its launch clock arrives 72 ps after its capture clock. The
+slew misses at TT sit on flops behind split gates and behind the leaf
+balance's delay buffers (BUFx4), and the migration partition's electrical
+misses on the enables of its split gates, whose fanout grew with the split.
+No port buffers are inserted yet.
+
+Not checked
+-----------
+
+- DRC ran on 46 of the bank's 230 windows and 36 of the migration
+  partition's 112, as sign-off samples them; 16,375 and 11,492 markers fall
+  in rules that stock blocks also break and were not judged.
+- The SRAMs have no layout, so DRC and LVS took them as their LEF pins.

@@ -1,0 +1,31 @@
+name,figure,value
+ftm_bank,bench_export_cycles_per_entry,1.0125
+ftm_bank,bench_flow_ops_per_cycle,1
+ftm_bank,bench_lookup_latency_max,10
+ftm_bank,cell_area_um2,3585.88
+ftm_bank,core_area_um2,22193.8
+ftm_bank,die_area_um2,22900.1
+ftm_bank,excepted_endpoints,0
+ftm_bank,exceptions,1
+ftm_bank,hold_slack_ns,0.003779
+ftm_bank,period_ns,0.8403
+ftm_bank,power_mw,67.781
+ftm_bank,setup_slack_ns,-0.081577
+ftm_bank,synth_cells,19962
+ftm_bank,timed_endpoints,20850
+ftm_bank,wire_length_um,337887
+ftm_migrate,bench_export_cycles_per_entry,1.0125
+ftm_migrate,bench_flow_ops_per_cycle,1
+ftm_migrate,bench_lookup_latency_max,10
+ftm_migrate,cell_area_um2,2051.16
+ftm_migrate,core_area_um2,9089.87
+ftm_migrate,die_area_um2,9530.07
+ftm_migrate,excepted_endpoints,0
+ftm_migrate,exceptions,1
+ftm_migrate,hold_slack_ns,0.007881
+ftm_migrate,period_ns,0.8403
+ftm_migrate,power_mw,18.6994
+ftm_migrate,setup_slack_ns,-0.042135
+ftm_migrate,synth_cells,10413
+ftm_migrate,timed_endpoints,14870
+ftm_migrate,wire_length_um,158201
