@@ -148,8 +148,22 @@ bank, and shows that two edited bank databases (a cut chain and a scan
 enable tied low) fail. The run record "Scan shift simulation of the placed
 levels" gives the first results.
 
+Gate level and equivalence
+--------------------------
+
+The full sign-off runs of the first full pass (record "First full pass")
+ran the bench on the synthesized and final netlists from three random
+starts and from all ones, and proved each final netlist equal to the
+synthesized one and to the RTL with ``scan_en`` at 0. Both partitions pass.
+The top passes equivalence and fails gate simulation from the all-ones
+start in every run: the migration partition, reset through the top's reset
+pipeline, sends an export record in the third cycle of the first reset,
+which the bench rejects as a record outside a walk. The interface
+specification does not yet say what the stream ports may do in the first
+reset after power-up. This miss is listed in signoff/pending.
+
 Not run
 -------
 
-Gate-level simulation and equivalence run only in the full sign-off runs,
-outside CI.
+Gate-level simulation with timing is not run. Shift-mode flat timing ends
+in ERROR (record "First full pass").

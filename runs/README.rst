@@ -191,7 +191,7 @@ DRC count is the detailed router's.
      - sign-off
      - -42.14
      - -835
-     - +5.17
+     - +7.88
      - 0 (global route)
      - 0
      - 5,197 (57%)

@@ -105,6 +105,58 @@ balance's delay buffers (BUFx4), and the migration partition's electrical
 misses on the enables of its split gates, whose fanout grew with the split.
 No port buffers are inserted yet.
 
+Top
+---
+
+The top was placed on the routed partitions' views. Its own steps feed
+each partition's clock pin over repeaters from the clock port (one every
+100 um, 87 to 412 um) and balance the partitions' registers, at the mean
+arrival that their views record (155 ps in the bank, 132 ps in the
+migration partition), against the top's flops. After ten rounds the top's
+flops arrived at 477.6 ps at SS and the partitions' registers from 479.5 to
+495.5 ps. A first attempt that fed the pins from the tree and delayed the
+root moved both sides together and did not converge. The route was clean
+after its fourth pass (2,901 s for the stage, 4,701 violations after the
+first).
+
+Sign-off read eight scan outputs as nets with fighting drivers: the scan
+stitch left the net from ``u_migrate``'s scan output to the top's first
+flop with the port's name, and the netlist then joins the two. The finish
+now renames such nets, and the top's scan shift simulation passes on every
+chain through all five partitions (23,706 flops). The reserved request bits
+and the zero response bits are listed as unread inputs and constant
+outputs.
+
+Gate simulation of the top fails from an all-ones start: the reset reaches
+the migration partition through the top's reset pipeline, whose stages
+start at 1, so the partition runs for three cycles on its all-ones state
+and sends an export record that belongs to no walk. The interface
+specification allows records of an interrupted walk in those cycles but
+says nothing of the first reset after power-up.
+
+Flat timing
+-----------
+
+``make flat-timing`` read the three levels' sign-off netlists and SPEFs,
+with the bank's on all four instances, one session a corner and mode:
+
+.. code-block:: text
+
+   flat timing slow func: FAIL, 20 port groups disagree
+   Worst setup slack -221.6 ps (total -19086.4 ps), worst hold slack -69.6 ps (total -19919.8 ps)
+   flat timing fast func: FAIL, 15 port groups disagree
+   Worst setup slack 15.2 ps (total 0.0 ps), worst hold slack -68.3 ps (total -25086.1 ps)
+   flat timing slow shift: ERROR, 10 faults above
+
+The top's wires take more than their 336 ps on most bank ports (up to
+504.6 ps into ``u_bank2``), and the inputs of ``u_bank1``, ``u_bank3`` and
+``u_migrate`` change earlier than the 30 ps that the partitions assume, so
+flat hold misses by up to 80 ps there. The worst setup paths run from the
+top's scan inputs into the banks' scan inputs, which the functional mode
+times too. In shift mode, the clock gates held open by ``scan_en`` pass no
+rising edge in OpenSTA, so most registers are unclocked and the shift runs
+end in ERROR.
+
 Not checked
 -----------
 

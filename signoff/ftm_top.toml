@@ -20,6 +20,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["req_data[206]", "req_data[207]", "req_data[208]", "req_data[209]", "req_data[210]", "req_data[211]", "req_data[212]", "req_data[213]", "req_data[214]", "req_data[215]", "req_data[216]", "req_data[217]", "req_data[218]", "req_data[219]", "req_data[220]", "req_data[221]", "req_data[222]", "req_data[223]"]
+reason = "request bits 223:206 are reserved and ignored (interface specification, section Request format)"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[90]", "rsp_data[91]", "rsp_data[92]", "rsp_data[93]", "rsp_data[94]", "rsp_data[95]", "rsp_data[96]", "rsp_data[97]", "rsp_data[98]", "rsp_data[99]"]
+reason = "response bits 99:90 are zero (interface specification, section Response format)"
+
 [[macro]]
 name = "fakeram_256x128"
 

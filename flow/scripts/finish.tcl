@@ -2,6 +2,20 @@ source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 set ::clock_tree_built 1
 open_stage 12_eco
 
+# PORT NAMES
+# A net that keeps a port's name without reaching that port is written as
+# the port in the netlist, which then joins the two. The top's scan stitch
+# leaves one on each chain, from u_migrate's scan output to the top's first
+# flop, so such nets are renamed.
+foreach bterm [[block] getBTerms] {
+  set net [[block] findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    set name [string map {[ _ ] {}} [$bterm getName]]_inside
+    puts "Net [$net getName] renamed $name"
+    $net rename $name
+  }
+}
+
 # FILL
 # Plain fillers only, because decap cells dropped in after routing can
 # break spacing to the wires.
