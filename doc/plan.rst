@@ -369,8 +369,8 @@ The placed total is about 98,000 cells before scan, clock tree and repair.
 Floorplan
 ---------
 
-The top outline is about 548 x 272 um, long edge south, so its aspect ratio
-is 2.0. Two banks stand on each side of an 80 um crossbar column, and the
+The top outline is about 552 x 288 um, long edge south, so its aspect ratio
+is 1.92. Two banks stand on each side of an 80 um crossbar column, and the
 migration partition and the top's port region share the strip along the
 south edge.
 

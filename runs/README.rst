@@ -195,6 +195,15 @@ DRC count is the detailed router's.
      - 0 (global route)
      - 0
      - 5,197 (57%)
+   * - first full pass (record "First full pass"), on the partitions' final views
+     - ``ftm_top``
+     - sign-off, unfinished
+     - +52.5
+     - not read
+     - -13.1
+     - 0 (global route)
+     - 0
+     - 103,223 (66%, partitions counted as macros)
 
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The

@@ -134,6 +134,10 @@ and sends an export record that belongs to no walk. The interface
 specification allows records of an interrupted walk in those cycles but
 says nothing of the first reset after power-up.
 
+The top's full sign-off run had not finished when these notes were
+written. Its completed checks pass but for gate simulation, and its
+functional timing at SS reads +52.5 ps of setup and -13.1 ps of hold.
+
 Flat timing
 -----------
 
