@@ -24,3 +24,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline at RTL freeze: cells and macros of the scan netlist at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 22400
+max = 23400

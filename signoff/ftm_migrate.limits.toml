@@ -23,3 +23,9 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram7_64x256 = 4.0
+
+# Outline at RTL freeze: cells and macros of the scan netlist at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 9330
+max = 9730

@@ -80,3 +80,9 @@ max = 12
 [[goal]]
 figure = "bench_export_cycles_per_entry"
 max = 1.2
+
+# Outline at RTL freeze: two banks, the crossbar column and 10 um channels
+# wide; two bank rows and the south strip high
+[[goal]]
+figure = "die_area_um2"
+max = 163000
