@@ -385,21 +385,27 @@ Reset
 ``rst_n`` is the only reset. It must be held low for at least 4 cycles. From
 the first edge that samples it low until the table clear that follows it has
 finished, ``req_ready`` and ``rsp_valid`` are low. A request transferred on
-that first edge is discarded and gets no response. The stream ports see the
-reset through the reset pipeline, so ``exp_valid``, ``exp_last`` and
-``imp_ready`` are low after the fourth edge that samples ``rst_n`` low at
-the latest. An import record transferred on the edges before that is
-dropped, and an export record taken on them is an ordinary record of the
-interrupted walk. Import records still in the staging buffer are dropped
-too, and no end-of-import record follows them. Before the first reset after
-power-up every register holds an undefined value, and on the edges of that
-first reset before the fourth the stream ports can carry records made from
-that state; the host ignores them. The reset returns every register to its reset value,
-ends a walk without an end-of-walk record, drops all records in the staging
-buffers and all operations in flight, whose responses never appear. The
-clear after a reset takes at most 300 cycles from ``rst_n`` rising to
-``req_ready`` rising. A request offered in the first cycle with ``req_ready``
-high is accepted and answered normally.
+that first edge is discarded and gets no response.
+
+The stream ports close on the same edge. With edge ``n`` the first edge that
+samples ``rst_n`` high again, ``exp_valid``, ``exp_last`` and ``imp_ready``
+are low from the first edge that samples ``rst_n`` low until edge ``n + 3``.
+They can rise on edge ``n + 3`` at the earliest, once the migration partition
+has left its own reset, so the first stream transfer after a reset can take
+place on edge ``n + 4``. This holds for every reset, the first after
+power-up included. A stream transfer can still take place on the first edge
+that samples ``rst_n`` low, because the handshake was open before it. An
+import record transferred on that edge is dropped, and an export record
+taken on it is an ordinary record of the interrupted walk. Import records
+still in the staging buffer are dropped too, and no end-of-import record
+follows them.
+
+The reset returns every register to its reset value, ends a walk without an
+end-of-walk record, and drops all records in the staging buffers and all
+operations in flight, whose responses never appear. The clear after a reset
+takes at most 300 cycles from ``rst_n`` rising to ``req_ready`` rising. A
+request offered in the first cycle with ``req_ready`` high is accepted and
+answered normally.
 
 Walk and export
 ---------------

@@ -282,10 +282,6 @@ Migration partition (``ftm_migrate``)
      - out
      - 1
      - the top may issue walker reads and drains
-   * - ``mwalk_active``
-     - out
-     - 1
-     - a walk runs, until its end-of-walk record is taken
    * - ``mins_valid``
      - out
      - 1
@@ -483,6 +479,13 @@ paths get hold repair. Clock gates are the kit's ICG with their test enable
 on ``scan_en``. Every flop is swapped for the kit's scan flop after synthesis
 and stitched into eight chains per level by location. The scan flop has only
 an inverted output, so every stage inverts the shifted data.
+
+At the top, each chain passes from one partition into the next through a
+lockup latch (the kit's DLLx1, open while ``clk`` is low), 32 latches in
+all. The next partition's first flop then samples data that changed half a
+period earlier, so the hop holds whatever the skew between the two
+partitions' clocks. On the first full pass such a hop (``u_bank2`` to
+``u_bank3``) missed hold by 17.8 ps at FF.
 
 Clock trees
 -----------

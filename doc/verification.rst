@@ -157,16 +157,16 @@ starts and from all ones, and proved each final netlist equal to the
 synthesized one and to the RTL with ``scan_en`` at 0. Both partitions pass.
 The top passes equivalence and fails gate simulation from the all-ones
 start in every run: the migration partition, reset through the top's reset
-pipeline, sends an export record in the third cycle of the first reset,
-which the bench rejected as a record outside a walk. The interface
-specification then said nothing of the stream ports in the first reset
-after power-up. It now says (section Reset) that every register is
-undefined before that reset, and that records on the stream ports on its
-edges before the fourth come from that undefined state and are ignored by
-the host. The bench ignores export records on those edges of the first
-reset only, and keeps its check on every later reset. With that change
-signoff's gate simulation of the top passes 24 of 24 items
-(``signoff run --only gatesim`` on the first full pass's netlists).
+pipeline, sent an export record in the third cycle of the first reset,
+which the bench rejected as a record outside a walk. The stream handshakes
+now close on the first edge that samples ``rst_n`` low, as the flow port's
+do (interface specification, section Reset), and the bench fails any
+``exp_valid``, ``exp_last`` or ``imp_ready`` seen high from the second edge
+of a reset on, on every reset, the first after power-up included. On RTL
+the bench passes 15 of 15 items (``signoff run --only bench``), and a copy
+of the RTL with the stream gate held open fails it in the ``reset`` run
+("imp_ready high 2 edges into reset") and, from a random start, in the first
+reset after power-up.
 
 Not run
 -------

@@ -31,7 +31,6 @@ module ftm_migrate
 
   // TO THE SCHEDULER
   output logic                      mwalk_enable,
-  output logic                      mwalk_active,
   output logic                      mins_valid,
   output logic [1:0]                mins_bank,
   output logic [ROW_BITS-1:0]       mins_row,
@@ -75,7 +74,9 @@ module ftm_migrate
   end
 
   // WALK
+  logic                   walk_active;
   logic                   walk_valid;
+  logic [SELECT_COPIES-1:0] walk_select;
   logic [RECORD_BITS-1:0] walk_record;
   logic                   end_valid;
   logic [RECORD_BITS-1:0] end_record;
@@ -95,8 +96,9 @@ module ftm_migrate
     .age_threshold   (age_threshold),
     .end_commit      (end_commit),
     .end_taken       (end_taken),
-    .walk_active     (mwalk_active),
+    .walk_active     (walk_active),
     .record_valid    (walk_valid),
+    .record_select   (walk_select),
     .record_data     (walk_record),
     .end_valid       (end_valid),
     .end_record      (end_record)
@@ -164,8 +166,9 @@ module ftm_migrate
     .exp_ready     (exp_ready),
     .exp_last      (exp_last),
     .exp_data      (exp_data),
-    .walk_active   (mwalk_active),
+    .walk_active   (walk_active),
     .walk_valid    (walk_valid),
+    .walk_select   (walk_select),
     .walk_record   (walk_record),
     .end_valid     (end_valid),
     .end_record    (end_record),

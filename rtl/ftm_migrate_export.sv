@@ -13,6 +13,7 @@ module ftm_migrate_export
 
   input  logic                   walk_active,
   input  logic                   walk_valid,
+  input  logic [SELECT_COPIES-1:0] walk_select,     // copies of walk_valid, one per SELECT_WIDTH bits
   input  logic [RECORD_BITS-1:0] walk_record,
   input  logic                   end_valid,
   input  logic [RECORD_BITS-1:0] end_record,
@@ -67,12 +68,14 @@ module ftm_migrate_export
   assign commit_valid  = walk_valid | end_commit | return_commit;
 
   always_comb begin
-    if (walk_valid) begin
-      commit_record = walk_record;
-    end else if (end_valid) begin
-      commit_record = end_record;
-    end else begin
-      commit_record = return_record;
+    for (int index = 0; index < RECORD_BITS; index++) begin
+      if (walk_select[index / SELECT_WIDTH]) begin
+        commit_record[index] = walk_record[index];
+      end else if (end_valid) begin
+        commit_record[index] = end_record[index];
+      end else begin
+        commit_record[index] = return_record[index];
+      end
     end
   end
 

@@ -20,6 +20,7 @@ module ftm_migrate_walk
 
   output logic                      walk_active,
   output logic                      record_valid,
+  output logic [SELECT_COPIES-1:0]  record_select,     // copies of record_valid for the export order
   output logic [RECORD_BITS-1:0]    record_data,
   output logic                      end_valid,
   output logic [RECORD_BITS-1:0]    end_record
@@ -122,6 +123,24 @@ module ftm_migrate_walk
     end else begin
       record_valid <= export_entry;
     end
+  end
+
+  // RECORD SELECT COPIES
+  // The export order's record select is driven from one copy of record_valid
+  // per 16 data bits, since the single register missed setup by 42 ps through
+  // its buffer tree. The keep attribute stops synthesis from merging them.
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : select_copy
+    (* keep *) logic select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select <= 1'b0;
+      end else begin
+        select <= export_entry;
+      end
+    end
+
+    assign record_select[copy] = select;
   end
 
   // WALK STATE

@@ -23,6 +23,8 @@ package ftm_pkg;
   localparam int REQUEST_BITS  = 224;
   localparam int RESPONSE_BITS = 100;
   localparam int RECORD_BITS   = 256;
+  localparam int SELECT_WIDTH  = 16;
+  localparam int SELECT_COPIES = RECORD_BITS / SELECT_WIDTH;
   localparam int BANK_DATA_BITS = 189;
   localparam int SCAN_CHAINS   = 8;
 

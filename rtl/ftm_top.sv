@@ -32,14 +32,29 @@ module ftm_top
   logic             top_reset_n;
   logic [BANKS-1:0] bank_reset_n;
   logic             migrate_reset_n;
+  logic             stream_enable;
 
   ftm_top_reset u_reset (
     .clk             (clk),
     .rst_n           (rst_n),
     .top_reset_n     (top_reset_n),
     .bank_reset_n    (bank_reset_n),
-    .migrate_reset_n (migrate_reset_n)
+    .migrate_reset_n (migrate_reset_n),
+    .stream_enable   (stream_enable)
   );
+
+  // STREAM HANDSHAKES
+  logic migrate_exp_valid;
+  logic migrate_exp_ready;
+  logic migrate_exp_last;
+  logic migrate_imp_valid;
+  logic migrate_imp_ready;
+
+  assign exp_valid         = migrate_exp_valid & stream_enable;
+  assign exp_last          = migrate_exp_last & stream_enable;
+  assign imp_ready         = migrate_imp_ready & stream_enable;
+  assign migrate_exp_ready = exp_ready & stream_enable;
+  assign migrate_imp_valid = imp_valid & stream_enable;
 
   // REQUEST STAGES 1 TO 3
   logic [SECRET_BITS-1:0] hash_key;
@@ -343,6 +358,21 @@ module ftm_top
   logic [BANKS-1:0]                     brsp_insert_reject;
   logic [BANKS-1:0]                     brsp_insert_landed;
   logic [BANKS-1:0][SCAN_CHAINS-1:0]    bank_scan;
+  logic [BANKS-1:0][SCAN_CHAINS-1:0]    lockup_scan;
+
+  // SCAN LOCKUP LATCHES
+  // Each chain enters the next partition through a kit latch that is open
+  // while clk is low, so the next partition's first flop has half a period
+  // of hold margin whatever the skew between the two partitions' clocks.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : scan_hop
+    for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : chain_lockup
+      DLLx1_ASAP7_75t_L u_latch (
+        .CLK (clk),
+        .D   (bank_scan[bank][chain]),
+        .Q   (lockup_scan[bank][chain])
+      );
+    end
+  end
 
   ftm_bank u_bank0 (
     .clk                (clk),
@@ -383,7 +413,7 @@ module ftm_top
     .clk                (clk),
     .rst_n              (bank_reset_n[1]),
     .scan_en            (scan_en),
-    .scan_in            (bank_scan[0]),
+    .scan_in            (lockup_scan[0]),
     .scan_out           (bank_scan[1]),
     .breq_op            (breq_op[1]),
     .breq_cached        (breq_cached[1]),
@@ -418,7 +448,7 @@ module ftm_top
     .clk                (clk),
     .rst_n              (bank_reset_n[2]),
     .scan_en            (scan_en),
-    .scan_in            (bank_scan[1]),
+    .scan_in            (lockup_scan[1]),
     .scan_out           (bank_scan[2]),
     .breq_op            (breq_op[2]),
     .breq_cached        (breq_cached[2]),
@@ -453,7 +483,7 @@ module ftm_top
     .clk                (clk),
     .rst_n              (bank_reset_n[3]),
     .scan_en            (scan_en),
-    .scan_in            (bank_scan[2]),
+    .scan_in            (lockup_scan[2]),
     .scan_out           (bank_scan[3]),
     .breq_op            (breq_op[3]),
     .breq_cached        (breq_cached[3]),
@@ -532,19 +562,18 @@ module ftm_top
   );
 
   // MIGRATION PARTITION
-  // The top drives the BUSY rule from the export handshake, so mwalk_active has no load here.
   ftm_migrate u_migrate (
     .clk                (clk),
     .rst_n              (migrate_reset_n),
     .scan_en            (scan_en),
-    .scan_in            (bank_scan[BANKS-1]),
+    .scan_in            (lockup_scan[BANKS-1]),
     .scan_out           (scan_out),
-    .exp_valid          (exp_valid),
-    .exp_ready          (exp_ready),
-    .exp_last           (exp_last),
+    .exp_valid          (migrate_exp_valid),
+    .exp_ready          (migrate_exp_ready),
+    .exp_last           (migrate_exp_last),
     .exp_data           (exp_data),
-    .imp_valid          (imp_valid),
-    .imp_ready          (imp_ready),
+    .imp_valid          (migrate_imp_valid),
+    .imp_ready          (migrate_imp_ready),
     .imp_last           (imp_last),
     .imp_data           (imp_data),
     .mrsp_walk_valid    (mrsp_walk_valid),
@@ -555,7 +584,6 @@ module ftm_top
     .mrsp_insert_reject (mrsp_insert_reject),
     .mrsp_insert_landed (mrsp_insert_landed),
     .mwalk_enable       (mwalk_enable),
-    .mwalk_active       (),
     .mins_valid         (mins_valid),
     .mins_bank          (mins_bank),
     .mins_row           (mins_row),

@@ -30,6 +30,11 @@ what = "constant_output"
 names = ["rsp_data[90]", "rsp_data[91]", "rsp_data[92]", "rsp_data[93]", "rsp_data[94]", "rsp_data[95]", "rsp_data[96]", "rsp_data[97]", "rsp_data[98]", "rsp_data[99]"]
 reason = "response bits 99:90 are zero (interface specification, section Response format)"
 
+[[allow]]
+what = "latch"
+names = ["scan_hop*"]
+reason = "lockup latches, open while clk is low, carry each scan chain from one partition into the next so that the next partition's first flop has half a period of hold margin whatever the skew between the partitions' clocks (plan, section Clocks and modes)"
+
 [[macro]]
 name = "fakeram_256x128"
 

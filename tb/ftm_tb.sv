@@ -212,7 +212,6 @@ module ftm_tb;
   // RESET AND CLEAR TRACKING
   longint     cycle;
   bit         powered;
-  bit         power_up_reset;
   int         reset_low_run;
   bit         in_reset;
   longint     release_edge;
@@ -1149,14 +1148,12 @@ module ftm_tb;
     check_stream_quiet(where);
   endfunction
 
-  // The stream ports may still move on the first RESET_CYCLES edges of a reset. An import taken
-  // then is dropped, an export record belongs to the interrupted walk. On the first reset after
-  // power-up there is no walk to interrupt: records then come from the undefined power-up state,
-  // and the host ignores them (interface specification, section Reset).
+  // A stream transfer can still happen on the first edge of a reset. The import is dropped, and
+  // an export record belongs to the interrupted walk.
   function automatic void reset_streams();
-    if (reset_low_run < RESET_CYCLES) begin
+    if (reset_low_run == 0) begin
       if (imp_valid && imp_ready) dropped_keys.push_back(imp_data[103:0]);
-      if (exp_valid && exp_ready && !exp_data[190] && !exp_data[192] && !power_up_reset) begin
+      if (exp_valid && exp_ready && !exp_data[190] && !exp_data[192]) begin
         if (!reset_walk_active) fail($sformatf("export record outside a walk during reset: %h", exp_data));
         else if (exp_data[255:224] != 32'(reset_walk_sequence)) fail($sformatf("walk record sequence %0d during reset, expected %0d",
                                                                            exp_data[255:224], reset_walk_sequence));
@@ -1228,7 +1225,6 @@ module ftm_tb;
     end
     if (!rst_n) begin
       if (reset_low_run == 0) begin
-        power_up_reset = !powered;
         reset_walk_active = walk_active;
         reset_walk_sequence = walk_sequence;
         for (int i = 0; i < import_pending.size(); i++) dropped_keys.push_back(import_pending[i].data[103:0]);

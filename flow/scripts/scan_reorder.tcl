@@ -4,7 +4,8 @@
 # an early clock into a later one. Within a leaf net the order is by
 # location along the chain's old course.
 
-# Loads of a net, seen through the buffers that repair adds
+# Loads of a net, seen through the buffers that repair adds and the
+# lockup latches
 proc chain_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -12,8 +13,10 @@ proc chain_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|DLL)} $master]} {
+      # A lockup latch between partitions passes the chain on like a buffer
+      set output [[$inst findITerm [expr {[string match DLL* $master] ? "Q" : "Y"}]] getNet]
       if {$output ne "NULL"} {
         lappend loads {*}[chain_loads $output]
       }

@@ -67,6 +67,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set inversions 0
   set inverters 0
   set buffers 0
+  set lockups 0
   set partitions {}
   set problem ""
   set seen {}
@@ -117,6 +118,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } elseif {[regexp {^(BUF|HB[0-9])} $master]} {
       incr buffers
       set net [[$inst findITerm A] getNet]
+    } elseif {[string match DLL* $master] && $pin eq "Q"} {
+      incr lockups
+      set net [[$inst findITerm D] getNet]
     } elseif {[dict exists $partition_chains $master] && [regexp {^scan_out\[([0-9]+)\]$} $pin -> inner]} {
       lassign [dict get $partition_chains $master $inner] inner_flops inner_inversions
       if {$inner_flops < 0} {
@@ -143,7 +147,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     continue
   }
   set through [expr {[llength $partitions] ? ", through [join [lreverse $partitions] { }]" : ""}]
-  puts "TRACE chain $chain: $flops flops, $inverters inverters, $buffers buffers$through"
+  puts "TRACE chain $chain: $flops flops, $inverters inverters, $buffers buffers, $lockups lockup latches$through"
   puts $expect "$chain $flops $inversions"
 }
 close $expect
