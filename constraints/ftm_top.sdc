@@ -58,7 +58,11 @@ foreach port [all_outputs] {
 # kit's 320 ps limit is set for every pin, and long crossbar wires get
 # buffered.
 set_max_transition 320 [current_design]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without the driver, because write_timing_model
+# adds the clock driver's delay to every arc.
+if {![info exists ::env(FTM_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 8 $outputs
 set_load [dict get {func 4 shift 8} $mode] $flow_outputs
 

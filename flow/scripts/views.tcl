@@ -13,8 +13,15 @@ read_constraints $root/constraints/$level.sdc
 source $platform/setRC.tcl
 
 # PARASITICS
+# The timer takes extracted parasitics only once they are read back from a
+# SPEF. Without that, the first views were timed with no wire at all, and
+# the bank's mean clock arrival read 150.8 ps at SS against 228.5 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set views $build/views
+file mkdir $views
+write_spef $views/${level}_$corner.spef
+read_spef $views/${level}_$corner.spef
 set_propagated_clock [all_clocks]
 report_clock_latency
 report_worst_slack -max
@@ -26,8 +33,6 @@ set latency [mean_clock_arrival clk]
 puts "Mean clock arrival at the registers: $latency ps"
 
 # VIEWS
-set views $build/views
-file mkdir $views
 set file [open $views/${level}_$corner.latency w]
 puts $file $latency
 close $file
@@ -35,7 +40,7 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   write_verilog $views/$level.v
-  write_spef $views/$level.spef
+  file copy -force $views/${level}_$corner.spef $views/$level.spef
   file copy -force $root/constraints/$level.sdc $views/$level.sdc
   file copy -force $build/final/final.gds $views/$level.gds
 }
