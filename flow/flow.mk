@@ -168,7 +168,7 @@ $(1)-route: $(1)-cts
 
 $(1)-eco: $(1)-route
 	@$(RUN) $$($(1)_DIR)/12_eco $$($(1)_DIR)/12_eco.odb \
-	  "$$($(1)_DIR)/11_route.odb $$($(1)_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/eco_apply.tcl" \
+	  "$$($(1)_DIR)/11_route.odb $$($(1)_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/eco_apply.tcl $(wildcard $(PROJECT_ROOT)/flow/$(2)/eco_settings.tcl)" \
 	  sh -c "$$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco.tcl && $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_apply.tcl"
 
 $(1)-final: $(1)-eco

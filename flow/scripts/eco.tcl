@@ -41,8 +41,14 @@ if {$eco_vt_swap} {
   vt_swap slow fast 5 6 0.10
   # The first bank after this ECO failed only one pin's slew, by 0.7 ps
   # (320.7 ps at SS): drivers within 16 ps of the 320 ps limit are
-  # swapped too.
-  vt_swap_slew slow fast 320 16
+  # swapped too, or within what a level's ECO settings give.
+  if {[file exists $root/flow/$level/eco_settings.tcl]} {
+    source $root/flow/$level/eco_settings.tcl
+  }
+  if {![info exists eco_slew_margin]} {
+    set eco_slew_margin 16
+  }
+  vt_swap_slew slow fast 320 $eco_slew_margin
   foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match *_ASAP7_75t_SL $master]} {

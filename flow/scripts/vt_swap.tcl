@@ -168,7 +168,9 @@ proc vt_swap_slew {corner hold_corner limit margin} {
     if {$slash < 0} {
       continue
     }
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    # The report prints bus subscripts in instance names bare, the database
+    # keeps them escaped.
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
     if {$inst eq "NULL"} {
       continue
     }
