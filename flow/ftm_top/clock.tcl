@@ -25,6 +25,16 @@ proc partition_pins_off {} {
     $pin disconnect
     lappend partition_pins $pin $latency
   }
+
+  # Lockup latches come off the tree too, see LOCKUP LATCH CLOCKS
+  global lockup_latches
+  set lockup_latches {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^scan_hop\\?\[([0-9]+)\\?\]} [$inst getName] -> hop] && [string match DLL* [[$inst getMaster] getName]]} {
+      [$inst findITerm CLK] disconnect
+      dict lappend lockup_latches $hop $inst
+    }
+  }
 }
 
 # Each pin gets a buffer of its own beside it. It hangs on the clock port
@@ -47,24 +57,48 @@ proc partition_pins_on {} {
     lappend partition_buffers $buffer $pin $latency
     incr index
   }
+  lockup_clocks_on
 }
 
-# LEAF BALANCE
-# Most of the top's flops are free, and the few behind gates are left one
-# gate delay later rather than delaying every free leaf net to them.
-proc balance_free_leaves {args} {
-  puts "Leaf balance left out at the top"
+# LOCKUP LATCH CLOCKS
+# The latches of scan hop N take the clock of u_bankN, which launches into
+# them, from a buffer of their own on that partition's pin net. Hung on the
+# top's tree they opened about 230 ps (the bank's own insertion delay)
+# after the pin, and the half-period path from them into the next
+# partition's scan input missed setup by 36 ps at SS on global route.
+proc lockup_clocks_on {} {
+  global lockup_latches
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  dict for {hop latches} $lockup_latches {
+    set source [[[block] findInst u_bank$hop] findITerm clk]
+    set sum_x 0
+    set sum_y 0
+    foreach latch $latches {
+      lassign [$latch getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create [block] $master lockup_clock_buffer_$hop]
+    set net [odb::dbNet_create [block] lockup_clock_$hop]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$source getNet]
+    [$buffer findITerm Y] connect $net
+    foreach latch $latches {
+      [$latch findITerm CLK] connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $latches]}] [expr {$sum_y / [llength $latches]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "Lockup latches on [dict size $lockup_latches] partition clock pins"
 }
 
-# PARTITION BALANCE
-# The partitions' registers sit some 250 to 400 ps behind their clock pins,
-# so the pins must be clocked that much ahead of the top's flops. Each pin
-# buffer is fed over a chain of repeaters from the clock port, one at the
-# port and one every 100 um. Buffers then go ahead of the top's root buffer
-# or of a pin buffer, one a round, until the top's flops and every
-# partition's registers come within 20 ps of the latest of them. A buffer
-# adds about 25 ps, so a group closer than 20 ps is left as it is, or the
-# latest would keep moving.
+# CLOCK TRUNK
+# The clock port stands at the south edge, up to 412 um from the far
+# banks' clock pins, and pins fed from the port one by one shared nothing
+# but the port. A trunk of repeaters instead runs from the port to a tap
+# among the banks' clock pins in the crossbar column, and every partition
+# pin and the top's root buffer are fed from the tap, so that the trunk is
+# common to every clock path.
 proc partition_balance {} {
   global partition_buffers
   set port_net [[[block] findBTerm clk] getNet]
@@ -75,11 +109,66 @@ proc partition_balance {} {
       set root_buffer $inst
     }
   }
-  puts "Root buffer [$root_buffer getName]"
-  foreach {buffer pin latency} $partition_buffers {
-    feed_from_port $buffer 100.0
+
+  # The tree builder reaches its root over wire repeaters from the port.
+  # They are removed, since the root is fed from the tap.
+  set chain {}
+  while 1 {
+    set loads {}
+    foreach iterm [[[$root_buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      break
+    }
+    lappend chain $root_buffer
+    set root_buffer [lindex $loads 0]
   }
+  [$root_buffer findITerm A] disconnect
+  foreach inst $chain {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "Root buffer [$root_buffer getName], [llength $chain] repeaters ahead of it removed"
+
+  # Tap at the mean of the banks' clock pins
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach {buffer pin latency} $partition_buffers {
+    if {[[[$pin getInst] getMaster] getName] eq "ftm_bank"} {
+      set box [$pin getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  set tap_x [expr {$sum_x / $count}]
+  set tap_y [expr {$sum_y / $count}]
+  set tap [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_tap]
+  set tap_net [odb::dbNet_create [block] clock_tap_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
+  set port_box [[[block] findBTerm clk] getBBox]
+  feed $tap $port_net [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}] 100.0
+  foreach {buffer pin latency} $partition_buffers {
+    feed $buffer $tap_net $tap_x $tap_y 100.0
+  }
+  feed $root_buffer $tap_net $tap_x $tap_y 100.0
   detailed_placement
+
+  # PARTITION BALANCE
+  # The partitions' registers sit some 250 to 400 ps behind their clock
+  # pins, so buffers go ahead of the top's root buffer or of a pin buffer,
+  # one a round, until the top's flops and every partition's registers come
+  # within 20 ps of the latest of them. A buffer adds about 25 ps, so a
+  # group closer than 20 ps is left as it is, or the latest would keep
+  # moving.
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
@@ -135,17 +224,12 @@ proc delay_input {inst master name} {
   $delay setPlacementStatus PLACED
 }
 
-# Repeaters from the clock port to a buffer's input
-proc feed_from_port {buffer spacing} {
-  set port [[block] findBTerm clk]
-  set port_box [$port getBBox]
-  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+# Repeaters from a point on a net to a buffer's input, the first at the point
+proc feed {buffer feed from_x from_y spacing} {
   lassign [$buffer getLocation] x y
-  set length [ord::dbu_to_microns [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+  set length [ord::dbu_to_microns [expr {abs($x - $from_x) + abs($y - $from_y)}]]
   set repeaters [expr {int($length / $spacing) + 1}]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set feed [$port getNet]
   for {set index 0} {$index < $repeaters} {incr index} {
     set share [expr {double($index) / $repeaters}]
     set name "[$buffer getName]_repeater$index"
@@ -154,7 +238,7 @@ proc feed_from_port {buffer spacing} {
     $net setSigType CLOCK
     [$repeater findITerm A] connect $feed
     [$repeater findITerm Y] connect $net
-    $repeater setLocation [expr {round($port_x + $share * ($x - $port_x))}] [expr {round($port_y + $share * ($y - $port_y))}]
+    $repeater setLocation [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]
     $repeater setPlacementStatus PLACED
     set feed $net
   }
