@@ -180,6 +180,39 @@ if {$mode eq "shift"} {
   note "Mode shift: scan_en held at 1 on [llength $scan_enables] scan flops' SE pins, clock gates' SE free"
 }
 
+# FUNCTIONAL MODE
+# scan_en = 0 from the top's SDC does reach every scan flop's SE pin through
+# the port buffers and partition pins (checked here), and it disables the
+# SDFH cells' SI setup and hold arcs conditioned on SE ("D*SE", "!D*SE").
+# But the ASAP7 Liberty gives SI a third, unconditional pair as well, and no
+# test_cell, and OpenSTA drops such a default arc only when a conditional
+# one is held at 1, never when all are held at 0. So SI stayed an endpoint,
+# and the chains (the top's scan inputs into the banks' SI) were timed at
+# the functional period. With SE at 0 SI is not captured, so its checks are
+# disabled on the scan flops. An SE pin that the case did not reach would
+# be held at 0 here and counted.
+if {$mode eq "func"} {
+  set scan_flops {}
+  set unheld {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      lappend scan_flops $cell
+      set enable [get_pins [get_full_name $cell]/SE]
+      if {[sta::pin_sim_logic_value $enable] ne "0"} {
+        lappend unheld $enable
+      }
+    }
+  }
+  if {![llength $scan_flops]} {
+    stop "no scan flop found for mode func"
+  }
+  if {[llength $unheld]} {
+    set_case_analysis 0 $unheld
+  }
+  set_disable_timing -from CLK -to SI $scan_flops
+  note "Mode func: scan_en 0 reached [expr {[llength $scan_flops] - [llength $unheld]}] of [llength $scan_flops] scan flops' SE pins[expr {[llength $unheld] ? ", held at 0 on the others: [lmap pin [lrange $unheld 0 3] {get_full_name $pin}]" : ""}]; their SI checks disabled"
+}
+
 # The output loads came after the parasitics and are only timed right once
 # the SPEF is read again. The top's file alone would drop the partitions'
 # half of every net that crosses a pin, so all are read again.
@@ -571,6 +604,12 @@ foreach {key values} $groups {
   }
   set label [format "%-5s %-5s %-9s %-6s %-21s %5d %5d" $corner $mode $instance $direction [join $prefixes ,] $pins $timed]
   if {[dict size $worst] < 5} {
+    # In mode func the chains end on SI pins, which are not endpoints.
+    if {$mode eq "func" && [lindex $key 3] && $timed == 0} {
+      puts $report "$label  not timed, scan_en 0"
+      puts "TABLE $label  not timed, scan_en 0"
+      continue
+    }
     defer "no timed path through the $direction ports [join $prefixes ,] of $instance"
     puts $report "$label  no timed path"
     puts "TABLE $label  no timed path"

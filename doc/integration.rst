@@ -1,0 +1,422 @@
+Rhea-FTM integration notes
+==========================
+
+Rhea-FTM is placed in the chip as one hard block, ``ftm_top``, which
+contains four bank partitions (``ftm_bank``) and the migration partition
+(``ftm_migrate``) as hard macros of its own. Every signal pin is on the
+south edge, the flow pins abut the match-action stage and the stream pins
+face the host DMA engine. The block runs on the one clock ``clk`` and is
+fed from VDD and VSS straps on M9.
+
+What is seen at the ports is specified in the Rhea-FTM interface
+specification, and the budgets are derived in the Rhea-FTM plan. The release
+run has not been made, so each figure below is the latest one recorded and
+names its run: record "Second pass" for the bank and record "First full
+pass" for the migration partition and the top. Only the bank is signed off. The migration partition
+and the top failed sign-off in the first full pass, and the open items are
+listed in ``signoff/pending``.
+
+Hand-off
+--------
+
+``make handoff`` builds every level to its views and collects them under
+``build/handoff``. With ``-o bank-views -o migrate-views -o top-views`` it
+takes the views at hand and starts no flow stage. The Liberty and SDC files
+are written in sessions that read the routed netlist and SPEF from the
+views, and no database is opened. Every level gets the same set of files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout, streamed with the kit's cells and the partitions' GDS
+   * - ``LEVEL.lef``
+     - abstract, with its supply pins
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS, TT and FF, one session a corner, written with no
+       input driver
+   * - ``LEVEL.v``
+     - routed netlist, which also holds the fill and tap cells
+   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics, one file under three names because ASAP7 has one RC set
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as sign-off reads them, written by the
+       timer in ps and fF with the port budgets against a register clock pin
+   * - ``match_action.txt``
+     - the flow pin order
+   * - ``MANIFEST``
+     - commit, size and sha256 of every file
+
+The partitions' SDC files carry their own port budgets, which the top's
+layout has to meet (see Partition budgets). Note that in the first full
+pass the top's GDS was streamed with the bank's first-pass GDS, and not
+with the signed-off bank of the second pass.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - signal routing
+     - supply pins
+     - run
+   * - ``ftm_top``
+     - 551.988 x 287.82
+     - M2 to M7 (clock M4 to M7)
+     - M9
+     - First full pass
+   * - ``ftm_bank``
+     - 229.23 x 99.9
+     - M2 to M6
+     - M6
+     - Second pass
+   * - ``ftm_migrate``
+     - 135.756 x 70.2
+     - M2 to M5
+     - M5
+     - First full pass
+
+The top's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M7
+straps every 10.8 um that cross the banks' M6 supply pins, and M8 and M9
+straps 1.6 um wide every 27 um. M8 and M9 carry power only. The top lays
+M6 straps over ``u_migrate``, which stops at M5. The abstract blocks every
+layer from M1 to M9 over the core (1.08 um in from the west and east
+edges), so no chip wire may cross the block.
+
+Supplies and IR drop
+--------------------
+
+VDD and VSS each come in on 21 vertical M9 straps, 1.6 um wide at a pitch
+of 27 um, which run from y = 1.07 um to 286.75 um in the top's abstract of
+the first full pass. The chip connects to them from above.
+
+The static IR-drop limit of 3% per rail is shared out between the levels,
+because a partition's grid is fed from the top's grid at the partition's
+supply pins and the two drops add. The top takes 2% and each partition 1%.
+Sign-off feeds each level at its own supply pins as ideal sources, with the
+power at TT of the testbench's workload run, so the drop of the chip's grid
+above the M9 pins is not part of these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - ``ftm_top``
+     - 2%
+     - passed, figure not recorded
+     - passed, figure not recorded
+     - First full pass
+   * - ``ftm_bank``
+     - 1%
+     - 0.431%
+     - 0.284%
+     - Second pass
+   * - ``ftm_migrate``
+     - 1%
+     - 0.254%
+     - 0.239%
+     - First full pass
+
+``make ir-split`` adds the worst partition's drop to the top's, rail by
+rail, against the 3%. It has no recorded result yet. The power at TT was
+9.53 mW for the top's own cells (First full pass), 68.8 mW for each bank
+(Second pass) and 18.7 mW for the migration partition (First full pass).
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 840.3 ps (1.19 GHz) in mode ``func``
+and at 10 ns (100 MHz) in mode ``shift``. Sign-off takes 25 ps of setup and
+10 ps of hold uncertainty, 5% OCV derates early and late on every cell and
+net, and a BUFx4 ahead of every input, ``clk`` included. The clock pin is on
+M5 at x = 407.05 um (First full pass).
+
+The Liberty views time every port against the ``clk`` pin, with the block's
+tree inside the arcs. The insertion delay below is the mean clock arrival at
+the registers, from the ``clk`` pin, and the port skew is the largest
+distance of a port register from that mean (limit 42 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - insertion delay SS / TT / FF (ps)
+     - port skew SS / TT / FF (ps)
+     - clock slew at TT (ps, limit 60)
+     - run
+   * - ``ftm_top``
+     - 400.8 / not recorded / not recorded
+     - 67.0 / not recorded / not recorded
+     - 66.4
+     - First full pass
+   * - ``ftm_bank``
+     - 256.4 / 191.0 / 154.2
+     - 35.4 / 26.8 / 22.6
+     - 53.6
+     - Second pass
+   * - ``ftm_migrate``
+     - 213.7 / 158.5 / 127.2
+     - 30.7 / 26.3 / 25.7
+     - 92.4
+     - First full pass
+
+The top's port skew and clock slew are open items. Its worst port register
+(``u_request_crossbar0``) sees the clock at 333.8 ps, 67.0 ps ahead of the
+mean.
+
+Ports and budgets
+-----------------
+
+The ports, their widths and the pin order are given in the interface
+specification (section Ports). Every input and output is timed against
+the mean clock arrival at the block's registers, so a budget below is the
+time that the neighbour may take outside the pin, counted from the clock
+edge as the block's registers see it. The block keeps the rest of the
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - outside, max (ps)
+     - outside, min (ps)
+     - driver
+     - load (fF)
+   * - ``req_*``, ``rsp_*``
+     - ``func``
+     - 295
+     - 0
+     - BUFx4_ASAP7_75t_L
+     - 4
+   * - ``exp_*``, ``imp_*``
+     - ``func``
+     - 420
+     - 0
+     - BUFx4_ASAP7_75t_L
+     - 8
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``func``
+     - 420
+     - 0
+     - BUFx4_ASAP7_75t_L
+     - 8
+   * - every port
+     - ``shift``
+     - 2,000
+     - 0
+     - BUFx4_ASAP7_75t_L
+     - 8
+
+The neighbours must meet these figures:
+
+- The match-action stage must deliver ``req_valid`` and ``req_data`` within
+  295 ps of the clock edge, and capture ``req_ready``, ``rsp_valid`` and
+  ``rsp_data`` with at most 295 ps of wire and setup of its own.
+- The host DMA engine must do the same within 420 ps on ``exp_*`` and
+  ``imp_*``.
+- No input may change before the clock edge (minimum 0 ps). An output can
+  change right after the clock edge, so the neighbour's own path must cover
+  its hold time.
+- Every pin is held to 320 ps of transition, the kit's limit.
+
+``rst_n`` is a synchronous input timed like the streams, so the chip must
+drive it from ``clk``. It must be held low for at least 4 cycles
+(interface specification, section Reset), and the table clear that follows
+takes at most 300 cycles from ``rst_n`` rising to ``req_ready`` rising.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+These are met inside the block. They are listed because the partitions'
+views are handed off too and a flat analysis needs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - outside, max (ps)
+     - outside, min (ps)
+   * - ``ftm_bank``, every port
+     - 336
+     - 30 on inputs, 0 on outputs
+   * - ``ftm_migrate``, crossbar, insert and ``cfg_*`` ports
+     - 336
+     - 30 on inputs, 0 on outputs
+   * - ``ftm_migrate``, ``exp_*`` and ``imp_*``
+     - 480 (the top's 420 and 60 for its own path)
+     - 0
+
+In mode ``shift`` every partition port gets 2,000 ps. Flat timing of the
+first full pass found the top's wires over 336 ps on most bank ports (up to
+504.6 ps into ``u_bank2``), and inputs of ``u_bank1``, ``u_bank3`` and
+``u_migrate`` that change earlier than 30 ps (record "First full pass").
+
+Pin order
+---------
+
+The 327 flow pins stand west to east in the order of
+``flow/pin_order/match_action.txt``, which is frozen with the RTL
+(interface specification, section Pin order). ``flow/ftm_top/pins.tcl``
+stops when the file does not list every flow pin exactly once, spreads the
+pins evenly under the port region in that order, alternating M5 and M7, and
+puts clock, reset and scan in an 8 um stretch east of them. Each stream pin
+is then placed right under the ``u_migrate`` pin of the same name, on that
+pin's layer. ``make top-check`` holds the placed pins to the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - x from, to (um)
+     - layers
+   * - ``req_valid`` to ``rsp_data[99]``
+     - 327
+     - 3.708, 404.268
+     - M5 and M7, one every 1.18 to 1.28 um
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - 19
+     - 407.052, 413.676
+     - M5 and M7
+   * - ``exp_*``, ``imp_*``
+     - 518
+     - 416.889, 460.953
+     - M3 and M5
+
+The figures come from the top's abstract of the first full pass, in which
+the 327 flow pins run in the file's order. Every pin is 0.2 um deep at the
+die edge (y = 0).
+
+Scan
+----
+
+Every level has eight chains, stitched by location and reordered by clock
+arrival after the clock tree. At the top, chain ``i`` runs from
+``scan_in[i]`` through ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``
+and ``u_migrate`` and then through the top's own flops to ``scan_out[i]``.
+The shift mode holds ``scan_en`` at 1, which also opens every clock gate,
+and runs ``clk`` at 100 MHz. The functional mode holds ``scan_en`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops per chain
+     - flops
+     - polarity
+     - run
+   * - ``ftm_top``, through all partitions
+     - 2,967 (chain 7: 2,937), of them 291 (286) top flops
+     - 23,706
+     - inverting
+     - First full pass
+   * - ``ftm_bank``
+     - 571 (chain 7: 565)
+     - 4,562
+     - inverting
+     - Second pass
+   * - ``ftm_migrate``
+     - 392 (chain 7: 391)
+     - 3,135
+     - non-inverting (chain 7 inverting)
+     - First full pass
+
+Lengths and polarity come from the scan shift simulation on each level's
+final database, which passed on every chain with ``rst_n`` held low. The
+plan adds a lockup latch at each hop from one partition to the next
+(Rhea-FTM plan, section Clocks and modes). No recorded run has built them
+yet, and they add no flop to a chain.
+
+SRAM views
+----------
+
+The 34 SRAMs (``fakeram_256x128`` and ``fakeram_256x64`` in the banks,
+``fakeram7_64x256`` in the migration partition) are the abstract fakeram
+macros of the ASAP7 platform in OpenROAD-flow-scripts. Their Liberty is typical only, so the SDC derates their
+cells by 10% early and late (0.90 and 1.10) in place of the 5% on the rest.
+They have no layout, so their cells are empty in the GDS, and DRC and LVS
+took them as their LEF pins. Every timing and power figure that rests on
+them is an estimate. For the IR analysis the SRAMs draw 5 mW per 256x128,
+3 mW per 256x64 and 4 mW per 64x256 macro.
+
+DRC markers
+-----------
+
+Sign-off passes ASAP7 DRC when no error falls outside the rules that stock
+blocks break too. Markers in those rules are counted and not judged, and
+the deck runs on a sample of windows. The top's count was not recorded in
+the first full pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - ``ftm_bank`` (Second pass)
+     - ``ftm_migrate`` (First full pass)
+   * - V4.M5.AUX.2
+     - 10,863
+     - 3,878
+   * - V2.M3.AUX.2
+     - 5,027
+     - 1,848
+   * - V5.M6.AUX.2
+     - 3,914
+     -
+   * - M1.S.2
+     - 2,054
+     - 2,010
+   * - LIG.S.4-5
+     - 1,967
+     - 1,976
+   * - M4.S.5
+     - 1,478
+     - 1,270
+   * - V1.S.4
+     - 391
+     - 368
+   * - V0.S.1
+     - 231
+     - 123
+   * - M5.S.5
+     - 114
+     -
+   * - M1.S.6
+     - 50
+     - 3
+   * - M4.S.3
+     - 31
+     - 9
+   * - M4.S.4
+     - 21
+     - 7
+   * - total
+     - 26,141 in 46 of 230 windows
+     - 11,492 in 36 of 112 windows
+
+What was not checked
+--------------------
+
+- No level but the bank has passed sign-off, and no run has signed off the
+  three levels together.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- The kit has no antenna rules, so antennas were not checked.
+- Current density was not judged.
+- DRC ran on sampled windows only, and not on the SRAMs, which have no
+  layout.
+- The hand-off's Liberty and SDC files have been read only by the sessions
+  that wrote them, and by no chip-level flow.
+- Flat timing disagrees with the partition budgets (records "First full
+  pass" and "Second pass").
+- The scan chains were shifted in a simulation without delays, and no test
+  pattern has been generated.
