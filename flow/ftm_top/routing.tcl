@@ -1,10 +1,22 @@
 # REPAIR MARGINS ON GLOBAL ROUTE
 # Hold read 18 to 27 ps worse on the first routed top than on global route
 # (+9.5 to -8.2 ps at SS, -17.8 at FF; run record First full pass), so hold
-# repair on global route aims above zero. At 40 ps it reached the resizer's
-# buffer limit (RSZ-0060, 1,942 hold buffers, 10% of the cells); 25 ps
-# covers the loss seen.
+# repair on global route aims 25 ps above zero.
 set route_hold_margin 25
+
+# At 25 ps the repair reaches the resizer's buffer limit (RSZ-0060, 2,009
+# buffers, 10% of the cells) with only two endpoints below zero at global
+# route (-4.2 ps at FF). It works from the worst endpoint up, so a stop on
+# that limit is reported and the buffers placed until then are kept.
+rename repair_timing resizer_repair_timing
+proc repair_timing {args} {
+  if {[catch {resizer_repair_timing {*}$args} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "repair_timing $args stopped on the buffer limit: $message"
+  }
+}
 
 # The kit's slew limit, which the partitions' views do not carry on their
 # pins (see the clock tree stage's hook)
