@@ -133,3 +133,103 @@ written.
        the insert read uses its own comparators, so its slot needs only a
        grant.
      - ``import_reject`` under single-flow traffic
+
+Review of the first full pass
+-----------------------------
+
+The landed design was read again after its first full pass, against the
+requirements and the sign-off and flat timing reports of record "First full
+pass" and record "Second pass". Each row names what changed and the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - ``exp_valid``, ``exp_last`` and ``imp_ready`` followed the reset three
+       edges after the flow port, so an import record offered then was
+       accepted and dropped, and after power-up the export port offered
+       records made from undefined state. The specification and the bench
+       had been eased to allow it.
+     - A top register ``stream_enable`` samples ``rst_n`` with the migration
+       partition's reset, and closes the three handshakes and the partition's
+       view of ``exp_ready`` and ``imp_valid`` from the first edge that
+       samples ``rst_n`` low. The specification and the bench check it on
+       every reset, the first after power-up included.
+     - ``reset``, gate simulation from all ones
+   * - P2
+     - high
+     - The top's crossbar registers were placed away from the banks' port
+       edges, so the path into ``u_bank2`` took 504.6 ps against the 336 ps
+       budget, and flat hold missed the partitions' 30 ps earliest input
+       change by up to 80 ps.
+     - The budgets stand. Registers placed in a region beside each bank's
+       port edge needed 3,099 hold buffers at the tree and missed hold at
+       global route, so the change was not kept. The misses came from the
+       causes of P3, which are fixed there.
+     - flat timing (record "Third pass")
+   * - P3
+     - high
+     - The top's timing on the partitions' views passed where flat timing
+       missed hold by up to 80 ps. At FF the top's flops arrived at 250.9 ps
+       and the banks' registers at 324.8 to 375.0 ps, because the top's tree
+       was balanced against the partitions at SS only.
+     - The views session now reads back the parasitics that it extracts.
+       It had timed every view with no wire, so the bank's mean clock
+       arrival read 150.8 ps at SS against 228.5 ps, and the top was
+       balanced on that. The shared trunk of P4 keeps the corners closer.
+     - flat timing (record "Third pass")
+   * - P4
+     - medium
+     - The top's flops arrived at 477.6 ps at SS to match the partitions,
+       which cost OCV on every unshared clock path and drove hold repair to
+       1,942 buffers and the resizer's buffer limit.
+     - A trunk runs from the clock pin to a tap in the crossbar column, and
+       every partition pin and the top's root are fed from it, with the
+       top's leaf balance restored. On placed views the repair on global
+       route finished with 2,103 hold buffers and port skew fell from -74
+       to -14 ps. On the final views it still reached the buffer limit at
+       a 25 ps margin, with two endpoints below zero.
+     - top sign-off (record "Third pass")
+   * - P5
+     - high
+     - The migration partition missed setup by 42.1 ps from
+       ``u_walk.record_valid``, which selected all 256 bits of the export
+       order through a buffer tree of six stages.
+     - The walk keeps 16 copies of ``record_valid``, each selecting 16 bits,
+       held apart in synthesis. The slack after the clock tree moved off this
+       path (worst -0.4 ps before repair, from ``rst_n``).
+     - migration partition sign-off
+   * - P6
+     - high
+     - The scan hop from ``u_bank2`` to ``u_bank3`` missed hold by 17.8 ps at
+       FF and was left to repair.
+     - Every hop between partitions passes a lockup latch (DLLx1, open while
+       ``clk`` is low) at the top, 32 in all.
+     - scan shift simulation of the top, top sign-off
+   * - P7
+     - medium
+     - Flat functional timing timed the scan paths into the banks' scan
+       inputs at 840 ps.
+     - The flat session holds the functional mode's ``scan_en`` where
+       OpenSTA does not carry it.
+     - flat timing
+   * - P8
+     - low
+     - ``mwalk_active`` of ``ftm_migrate`` had no load at the top.
+     - The port is removed.
+     - structure check of both levels
+   * - P9
+     - low
+     - The README gave the top's IR result without a figure, a full-run time
+       below the top's own sign-off time, and utilization without saying how
+       it was measured.
+     - The README gives the figures and how each is measured.
+     - README

@@ -249,6 +249,42 @@ DRC count is the detailed router's.
      - not read
      - not run
      - not read
+   * - third pass, migration, export select copies (record "Third pass")
+     - ``ftm_migrate``
+     - routed, SIGNOFF PASS
+     - +12.2 (routed, SS)
+     - 0.0
+     - +7.8 (FF)
+     - 0 (global route)
+     - 0
+     - 5,321 (58%)
+   * - third pass, top on final views, old tree, latches on it (record "Third pass")
+     - ``ftm_top``
+     - route failed (RSZ-0060)
+     - -36.2
+     - -118.5
+     - -15.5 (FF)
+     - not read
+     - not run
+     - not read
+   * - third pass, top, trunk, latch clocks from the banks (record "Third pass")
+     - ``ftm_top``
+     - route failed (RSZ-0060)
+     - -11.2
+     - not read
+     - -4.2 (FF)
+     - not read
+     - not run
+     - not read
+   * - third pass, top, as above, hold buffers kept at the limit (record "Third pass")
+     - ``ftm_top``
+     - detailed route
+     - 0.0 (after repair)
+     - 0.0
+     - -4.2 (FF)
+     - not read
+     - running
+     - 103,585 (66%)
 
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
@@ -261,4 +297,5 @@ The pictures show each placed level with cells and macros only:
 The scan shift simulation of the placed levels has its own record, "Scan
 shift simulation of the placed levels".
 
-The second pass has its own record, "Second pass".
+The second pass has its own record, "Second pass", and the third pass
+its own, "Third pass".

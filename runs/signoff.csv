@@ -17,18 +17,18 @@ ftm_bank,wire_length_um,329032
 ftm_migrate,bench_export_cycles_per_entry,1.0125
 ftm_migrate,bench_flow_ops_per_cycle,1
 ftm_migrate,bench_lookup_latency_max,10
-ftm_migrate,cell_area_um2,2051.16
-ftm_migrate,core_area_um2,9089.87
-ftm_migrate,die_area_um2,9530.07
+ftm_migrate,cell_area_um2,2175.76
+ftm_migrate,core_area_um2,9111.92
+ftm_migrate,die_area_um2,9552.82
 ftm_migrate,excepted_endpoints,0
 ftm_migrate,exceptions,1
-ftm_migrate,hold_slack_ns,0.007881
+ftm_migrate,hold_slack_ns,0.007806
 ftm_migrate,period_ns,0.8403
-ftm_migrate,power_mw,18.6994
-ftm_migrate,setup_slack_ns,-0.042135
-ftm_migrate,synth_cells,10413
-ftm_migrate,timed_endpoints,14870
-ftm_migrate,wire_length_um,158201
+ftm_migrate,power_mw,18.9656
+ftm_migrate,setup_slack_ns,0.012227
+ftm_migrate,synth_cells,10564
+ftm_migrate,timed_endpoints,14958
+ftm_migrate,wire_length_um,164024
 ftm_top,bench_export_cycles_per_entry,1.0125
 ftm_top,bench_flow_ops_per_cycle,1
 ftm_top,bench_lookup_latency_max,10
