@@ -11,9 +11,10 @@ fed from VDD and VSS straps on M9.
 What is seen at the ports is specified in the Rhea-FTM interface
 specification, and the budgets are derived in the Rhea-FTM plan. The release
 run has not been made, so each figure below is the latest one recorded and
-names its run: record "Second pass" for the bank and record "First full
-pass" for the migration partition and the top. Only the bank is signed off. The migration partition
-and the top failed sign-off in the first full pass, and the open items are
+names its run: record "Second pass" for the bank (whose layout the third
+pass rebuilt unchanged), record "Third pass" for the migration partition
+and record "First full pass" for the top. Both partitions are signed off.
+The top failed sign-off in the first full pass, and its open items are
 listed in ``signoff/pending``.
 
 Hand-off
@@ -122,14 +123,14 @@ above the M9 pins is not part of these figures.
      - Second pass
    * - ``ftm_migrate``
      - 1%
-     - 0.254%
-     - 0.239%
-     - First full pass
+     - 0.252%
+     - 0.225%
+     - Third pass
 
 ``make ir-split`` adds the worst partition's drop to the top's, rail by
 rail, against the 3%. It has no recorded result yet. The power at TT was
 9.53 mW for the top's own cells (First full pass), 68.8 mW for each bank
-(Second pass) and 18.7 mW for the migration partition (First full pass).
+(Second pass) and 19.0 mW for the migration partition (Third pass).
 
 Clock
 -----
@@ -164,10 +165,10 @@ distance of a port register from that mean (limit 42 ps).
      - 53.6
      - Second pass
    * - ``ftm_migrate``
-     - 213.7 / 158.5 / 127.2
-     - 30.7 / 26.3 / 25.7
-     - 92.4
-     - First full pass
+     - 206.9 / 153.8 / 123.4
+     - 29.9 / 25.4 / 23.6
+     - 42.4
+     - Third pass
 
 The top's port skew and clock slew are open items. Its worst port register
 (``u_request_crossbar0``) sees the clock at 333.8 ps, 67.0 ps ahead of the
@@ -326,16 +327,17 @@ and runs ``clk`` at 100 MHz. The functional mode holds ``scan_en`` at 0.
      - inverting
      - Second pass
    * - ``ftm_migrate``
-     - 392 (chain 7: 391)
-     - 3,135
-     - non-inverting (chain 7 inverting)
-     - First full pass
+     - 394 (chain 7: 392)
+     - 3,150
+     - non-inverting
+     - Third pass
 
 Lengths and polarity come from the scan shift simulation on each level's
-final database, which passed on every chain with ``rst_n`` held low. The
-plan adds a lockup latch at each hop from one partition to the next
-(Rhea-FTM plan, section Clocks and modes). No recorded run has built them
-yet, and they add no flop to a chain.
+final database, which passed on every chain with ``rst_n`` held low. Each
+hop from one partition to the next passes a lockup latch, open while
+``clk`` is low and clocked from the launching bank's clock pin (Rhea-FTM
+plan, section Clocks and modes). The latches add no flop to a chain. The
+top's chains figure above predates them.
 
 SRAM views
 ----------
@@ -401,7 +403,7 @@ the first full pass.
      - 7
    * - total
      - 26,141 in 46 of 230 windows
-     - 11,492 in 36 of 112 windows
+     - 11,679 in 36 of 112 windows (Third pass)
 
 What was not checked
 --------------------
