@@ -278,13 +278,13 @@ DRC count is the detailed router's.
      - not read
    * - third pass, top, as above, hold buffers kept at the limit (record "Third pass")
      - ``ftm_top``
-     - detailed route
-     - 0.0 (after repair)
-     - 0.0
-     - -4.2 (FF)
-     - not read
-     - running
-     - 103,585 (66%)
+     - routed, sign-off: slack and slew misses
+     - -9.9 (sign-off, SS)
+     - -9.9
+     - -24.4 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 103,585 (66%, global route)
 
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The

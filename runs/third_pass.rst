@@ -144,3 +144,101 @@ endpoints below zero:
 The repair goes through every endpoint below the margin, worst first,
 before it reports the limit, so the top's settings now keep its buffers
 and go on.
+
+The routed top (detailed route converged in 4,151 s for the whole stage,
+from 5,252 violations to none) lost much of that hold, and read as follows
+in its ECO stage before and after the Vt swap (43 cells to SLVT):
+
+.. code-block:: text
+
+   Timing on the routed layout    slow setup -29.64   slow hold -13.31   fast hold -32.69
+   Timing after the Vt swap       slow setup -18.19   slow hold -13.31   fast hold -32.69
+
+Both worst paths pass the stream gate at the migration partition's pins.
+The setup path runs from ``u_migrate/exp_valid`` (492 ps behind the
+partition's clock pin) through the AND gate and the port buffer to the
+``exp_valid`` port, where the 420 ps budget leaves no room for the gate.
+The hold path runs from the ``exp_ready`` port, held at 0 ps from the
+top's mean clock arrival, through the port buffer and the AND gate into
+``u_migrate``, whose registers sit 88 ps behind that mean at FF (the
+partition's clock branch, three repeaters over 247 um of wire, scales less
+from SS to FF than the top's tree of cells). The repair on global route
+could not buffer it without breaking setup on the same path. Other hold
+misses at FF, down to -10.6 ps, run from the response crossbar's walk data
+registers into ``u_migrate``, for the same reason of clock arrival.
+
+We see two changes for the next pass, neither tried yet: hold the stream
+handshakes low from the partition's own registers (a pin reset input, as
+``req_ready`` takes ``rst_n``), so that no gate stands between the
+partition and the ports; and balance the partitions' clock branches
+against the top's tree at FF as well as at SS.
+
+The top's scan shift simulation passed on its final database, through the
+lockup latches:
+
+.. code-block:: text
+
+   TRACE chain 6: 2969 flops, 0 inverters, 251 buffers, 4 lockup latches, through u_bank0:6 u_bank1:6 u_bank2:6 u_bank3:6 u_migrate:6
+   SCAN PASS: 8 chains, 23722 scan flops, 9099 shift clocks
+
+``make top-targets`` on the final top passed: 0.3% SLVT (43 of 16,244
+cells), outline 551.99 x 287.82 um (1.918), widest plain channel 5.51 um.
+
+Flat timing
+-----------
+
+``make flat-timing NUM_CORES=3`` read the sign-off folders of both
+partitions' passing runs and of the top's third-pass run (its netlist and
+parasitics). Against the first full pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode func
+     - first full pass
+     - third pass
+   * - worst setup at SS (ps)
+     - -221.6
+     - -2.3
+   * - worst hold at SS (ps)
+     - -69.6
+     - +15.4
+   * - worst hold at FF (ps)
+     - -68.3
+     - -13.1 (total -34.3)
+   * - top registers / banks' registers, mean clock arrival at FF (ps)
+     - 250.9 / 324.8 to 375.0
+     - 345.9 / 360.6 to 368.8
+   * - port groups that disagree with the budgets, SS / FF
+     - 21 / 14
+     - 13 / 10
+
+The banks' registers now sit 15 to 23 ps behind the top's at FF, where
+they sat 74 to 124 ps behind. Flat hold into the banks' request pins is
+positive (+6.7 to +27.4 ps at FF), but their earliest input change is
+still up to 50.4 ps earlier than the 30 ps that the bank was closed
+against, so those groups still disagree. The migration partition's
+registers sit 42 ps behind the top's at FF, and its input groups miss
+hold (-5.0 ps in func mode, -18.4 ps in shift mode at FF). Every session
+ends FAIL, as the flow's own check requires while any group disagrees.
+
+Top sign-off
+------------
+
+The top's full ``signoff run`` (``-j 12``) read these on the third-pass
+layout, while its DRC, clock, IR and levels checks were still running:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 436 s
+   PASS  lvs          7 of 7 items passed, 2717 s
+   FAIL  electrical   7 of 13 items passed, 3940 s
+           fail slew/func/SS: 4 pins over; worst u_request.stage1_data[58]$_DFF_P_/D 0.3566 ns (at most 0.32)
+   OPEN  slack        23 of 30 items passed, 3941 s
+           fail output_setup/func/SS: -0.009877 ns (at least 0), u_migrate/exp_valid to exp_valid
+           fail hold/func/SS: -0.002128 ns (at least 0), req_data[68] to u_request.stage1_data[68]$_DFF_P_/D
+           fail hold/func/FF: -0.024445 ns (at least 0), exp_ready to u_migrate/exp_ready; 22 of 6950 endpoints miss
+
+Gate simulation from all ones now passes with the bench's strict reset
+check on every reset (review row P1). The slew misses sit behind the hold
+buffers that the repair on global route put on the request inputs.
