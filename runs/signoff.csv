@@ -32,15 +32,15 @@ ftm_migrate,wire_length_um,164024
 ftm_top,bench_export_cycles_per_entry,1.0125
 ftm_top,bench_flow_ops_per_cycle,1
 ftm_top,bench_lookup_latency_max,10
-ftm_top,cell_area_um2,1922.64
+ftm_top,cell_area_um2,2261.08
 ftm_top,core_area_um2,157064
 ftm_top,die_area_um2,158873
 ftm_top,excepted_endpoints,0
 ftm_top,exceptions,1
-ftm_top,hold_slack_ns,-0.017799
+ftm_top,hold_slack_ns,-0.024445
 ftm_top,period_ns,0.8403
-ftm_top,power_mw,9.5303
-ftm_top,setup_slack_ns,0.05254
-ftm_top,synth_cells,10133
-ftm_top,timed_endpoints,14546
-ftm_top,wire_length_um,430850
+ftm_top,power_mw,305.319
+ftm_top,setup_slack_ns,-0.009877
+ftm_top,synth_cells,10178
+ftm_top,timed_endpoints,14618
+ftm_top,wire_length_um,441818

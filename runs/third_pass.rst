@@ -242,3 +242,21 @@ layout, while its DRC, clock, IR and levels checks were still running:
 Gate simulation from all ones now passes with the bench's strict reset
 check on every reset (review row P1). The slew misses sit behind the hold
 buffers that the repair on global route put on the request inputs.
+
+The run ended with the rest of the checks:
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 11 items passed, 5172 s     (only the stale pending row)
+   FAIL  ir           0 of 2 items passed, 5528 s
+           fail drop/VDD: 5.642 % (at most 2), 39.5 mV at u_bank2 (115.695, 234.309)
+   PASS  drc          3 of 3 items passed, 5893 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF FAIL ftm_top (not signed off): 25 passed; failed: ir, clocks, electrical; open: slack
+
+Port skew (31.0 ps at SS, limit 42) and clock slew (55.7 ps at TT, limit
+60) now pass at the top, with the trunk and the leaf balance. The IR drop
+is new: the run counts 305.3 mW on the top's grid, the partitions'
+included, and the worst drop sits inside ``u_bank2``'s outline. We have
+not yet read its cause. ``make ir-split`` adds the bank's 0.431% to it
+(6.073% of VDD against 3%).
