@@ -34,7 +34,7 @@ foreach ram [get_lib_cells -quiet */fakeram*] {
 }
 
 # DRIVERS AND LOADS
-set stream_inputs [get_ports {exp_ready imp_valid imp_last imp_data[*]}]
+set stream_inputs [get_ports {exp_ready imp_valid imp_last imp_data[*] stream_rst_n}]
 set stream_outputs [get_ports {exp_valid exp_last exp_data[*] imp_ready}]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -69,13 +69,18 @@ set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# Stream ports: the specification's 420 ps outside the top, plus the top's
-# own path from pin to partition. That path is estimated at 60 ps until the
-# placed top is measured: a port buffer and one repeater of about 25 ps each
-# at SS, and 10 ps for up to 40 um of wire, because the partition's stream
-# pins sit right above the top's.
-set stream_budget [dict get {func 480 shift 2000} $mode]
-set_input_delay {*}$outside -max $stream_budget $stream_inputs
+# Stream ports and the stream reset: the specification's 420 ps outside the
+# top, plus the top's own path from pin to partition. The third pass's top
+# gave that path 60 ps and missed both ways: hold buffers for the FF corner
+# did not fit in the window at SS. The top now gets 100 ps from its input
+# pins and 140 ps to its output pins. The partition's stream flags come
+# straight from registers of their own, at about 70 ps from the mean clock
+# arrival, and exp_ready reaches the output register's clock gate within
+# the 320 ps left to it. The stream reset is the top's rst_n pin, which
+# sits beside the partition's stream pins.
+set stream_input_budget [dict get {func 520 shift 2000} $mode]
+set stream_output_budget [dict get {func 560 shift 2000} $mode]
+set_input_delay {*}$outside -max $stream_input_budget $stream_inputs
 set_input_delay {*}$outside -min 0 $stream_inputs
-set_output_delay {*}$outside -max $stream_budget $stream_outputs
+set_output_delay {*}$outside -max $stream_output_budget $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs

@@ -253,8 +253,11 @@ views are handed off too and a flat analysis needs them.
    * - ``ftm_migrate``, crossbar, insert and ``cfg_*`` ports
      - 336
      - 30 on inputs, 0 on outputs
-   * - ``ftm_migrate``, ``exp_*`` and ``imp_*``
-     - 480 (the top's 420 and 60 for its own path)
+   * - ``ftm_migrate``, ``exp_*``, ``imp_*`` and ``stream_rst_n`` inputs
+     - 520 (the top's 420 and 100 for its own path)
+     - 0
+   * - ``ftm_migrate``, ``exp_*`` and ``imp_*`` outputs
+     - 560 (the top's 420 and 140 for its own path)
      - 0
 
 In mode ``shift`` every partition port gets 2,000 ps. Flat timing of the

@@ -254,6 +254,10 @@ Migration partition (``ftm_migrate``)
      - in, in, in, in, out
      - 1, 1, 1, 8, 8
      - clock, reset, scan
+   * - ``stream_rst_n``
+     - in
+     - 1
+     - the top's ``rst_n`` pin, unregistered; closes the stream flags
    * - ``exp_*``, ``imp_*``
      -
      -
@@ -461,9 +465,19 @@ typical only.
   input registers need no hold buffers for it. Stream inputs keep 0 ps,
   because they come from the top's pins through a port buffer only.
 - Migration partition streams: the top gives 420 ps outside its pins. The
-  top's own path from pin to partition adds about 60 ps, estimated for the
-  pins standing right above the partition, so those ports get 480 ps outside.
-  The figure will be replaced by the placed top's.
+  partition's stream inputs get 520 ps outside and its stream outputs
+  560 ps, which leaves the top 100 ps from an input pin and 140 ps to an
+  output pin. The third pass's 60 ps either way left no room for the hold
+  buffers that the top's FF corner needs on those paths. The partition's
+  stream flags come straight from registers of their own, each driving
+  only its pin, and ``exp_ready`` has 320 ps inside the partition to reach
+  the output register's clock gate.
+- Stream reset: ``stream_rst_n`` is the top's ``rst_n`` pin, unregistered,
+  and clears the partition's stream flags on the first edge that samples it
+  low (interface specification, section Reset), three edges before the
+  partition's own reset arrives. It has the stream inputs' budget, and the
+  partition's pin for it sits at the west end of the stream pins, beside
+  the top's ``rst_n`` pin.
 - Far banks: a request leaves the top's stage-4 register in the column beside
   the bank, so the wire from the port region to the column (up to about
   450 um to the north banks) is taken in stage 3 to 4, which holds about

@@ -168,6 +168,12 @@ of the RTL with the stream gate held open fails it in the ``reset`` run
 ("imp_ready high 2 edges into reset") and, from a random start, in the first
 reset after power-up.
 
+In the fourth pass the top's gate gave way to the migration partition's
+own stream registers, which take the ``rst_n`` pin on ``stream_rst_n``
+besides the partition's reset. The bench again passes 15 of 15 items on
+that RTL, and a copy with ``stream_rst_n`` tied high fails its ``reset``
+run (17 errors, the first "imp_ready high 2 edges into reset").
+
 Not run
 -------
 

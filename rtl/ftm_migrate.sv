@@ -4,6 +4,7 @@ module ftm_migrate
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      stream_rst_n,      // the top's rst_n pin, for the stream ports
   input  logic                      scan_en,
   input  logic [SCAN_CHAINS-1:0]    scan_in,
   output logic [SCAN_CHAINS-1:0]    scan_out,
@@ -114,6 +115,7 @@ module ftm_migrate
   ftm_migrate_import u_import (
     .clk          (clk),
     .rst_n        (rst_n),
+    .stream_rst_n (stream_rst_n),
     .scan_en      (scan_en),
     .imp_valid    (imp_valid),
     .imp_ready    (imp_ready),
@@ -161,6 +163,7 @@ module ftm_migrate
   ftm_migrate_export u_export (
     .clk           (clk),
     .rst_n         (rst_n),
+    .stream_rst_n  (stream_rst_n),
     .scan_en       (scan_en),
     .exp_valid     (exp_valid),
     .exp_ready     (exp_ready),

@@ -4,6 +4,7 @@ module ftm_migrate_export
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   stream_rst_n,     // rst_n pin, not pipelined
   input  logic                   scan_en,
 
   output logic                   exp_valid,
@@ -37,7 +38,7 @@ module ftm_migrate_export
   // QUEUE STATE
   // The queue runs, oldest first, through the output register, the skid
   // register, a buffer read in flight and the staging buffer.
-  logic                   output_valid;
+  (* keep *) logic        output_valid;
   logic                   skid_valid;
   logic [RECORD_BITS-1:0] skid_data;
   logic                   read_pending;
@@ -160,22 +161,48 @@ module ftm_migrate_export
     skid_data <= incoming_data;
   end
 
+  // The output flags close on the first edge that samples the rst_n pin low
+  // (interface specification, section Reset); the partition's own reset
+  // comes three edges later. Each port is driven by a register of its own,
+  // kept apart from the copy that the partition reads, so that the port's
+  // wire carries no other load.
+  // Both copies carry the keep attribute: synthesis merges a kept register
+  // with an equal one that is not kept.
+  (* keep *) logic output_last;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !stream_rst_n) begin
       output_valid <= 1'b0;
-      exp_last     <= 1'b0;
+      output_last  <= 1'b0;
       skid_valid   <= 1'b0;
     end else if (output_free) begin
       output_valid <= skid_valid | incoming_valid;
-      exp_last     <= (skid_valid | incoming_valid) & output_next[REC_END_OF_WALK];
+      output_last  <= (skid_valid | incoming_valid) & output_next[REC_END_OF_WALK];
       skid_valid   <= skid_valid & incoming_valid;
     end else begin
       skid_valid   <= skid_valid | incoming_valid;
     end
   end
 
-  assign exp_valid = output_valid;
-  assign end_taken = output_valid & exp_last & exp_ready;
+  (* keep *) logic port_valid;
+  (* keep *) logic port_last;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || !stream_rst_n) begin
+      port_valid <= 1'b0;
+      port_last  <= 1'b0;
+    end else if (output_free) begin
+      port_valid <= skid_valid | incoming_valid;
+      port_last  <= (skid_valid | incoming_valid) & output_next[REC_END_OF_WALK];
+    end
+  end
+
+  assign exp_valid = port_valid;
+  assign exp_last  = port_last;
+
+  assign end_taken = output_valid & output_last & exp_ready;
 
   // WALK ENABLE
   // Drains pause while the buffer holds records, and while a returned import

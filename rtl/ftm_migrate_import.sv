@@ -4,6 +4,7 @@ module ftm_migrate_import
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   stream_rst_n,     // rst_n pin, not pipelined
   input  logic                   scan_en,
 
   input  logic                   imp_valid,
@@ -56,7 +57,7 @@ module ftm_migrate_import
     end else begin
       arrive_valid <= imp_valid;
       arrive_last  <= imp_last;
-      ready_seen   <= imp_ready;
+      ready_seen   <= ready;
     end
   end
 
@@ -164,12 +165,43 @@ module ftm_migrate_import
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_count <= 9'(CLEAR_CYCLES);
-      imp_ready   <= 1'b0;
     end else begin
       clear_count <= clear_count_next;
-      imp_ready   <= (clear_count_next == 9'd0) & ((fill + 7'(accepted)) <= 7'(READY_LIMIT));
     end
   end
+
+  // READY
+  // imp_ready closes on the first edge that samples the rst_n pin low
+  // (interface specification, section Reset); the partition's own reset
+  // comes three edges later. The port is driven by a register of its own,
+  // kept apart from the copy that the partition reads.
+  logic ready_next;
+  (* keep *) logic ready;
+  (* keep *) logic port_ready;
+
+  assign ready_next = (clear_count_next == 9'd0) & ((fill + 7'(accepted)) <= 7'(READY_LIMIT));
+
+  // Both copies carry the keep attribute: synthesis merges a kept register
+  // with an equal one that is not kept.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || !stream_rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ready_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || !stream_rst_n) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= ready_next;
+    end
+  end
+
+  assign imp_ready = port_ready;
 
   assign clearing = clear_count != 9'd0;
 

@@ -32,29 +32,19 @@ module ftm_top
   logic             top_reset_n;
   logic [BANKS-1:0] bank_reset_n;
   logic             migrate_reset_n;
-  logic             stream_enable;
 
   ftm_top_reset u_reset (
     .clk             (clk),
     .rst_n           (rst_n),
     .top_reset_n     (top_reset_n),
     .bank_reset_n    (bank_reset_n),
-    .migrate_reset_n (migrate_reset_n),
-    .stream_enable   (stream_enable)
+    .migrate_reset_n (migrate_reset_n)
   );
 
   // STREAM HANDSHAKES
-  logic migrate_exp_valid;
-  logic migrate_exp_ready;
-  logic migrate_exp_last;
-  logic migrate_imp_valid;
-  logic migrate_imp_ready;
-
-  assign exp_valid         = migrate_exp_valid & stream_enable;
-  assign exp_last          = migrate_exp_last & stream_enable;
-  assign imp_ready         = migrate_imp_ready & stream_enable;
-  assign migrate_exp_ready = exp_ready & stream_enable;
-  assign migrate_imp_valid = imp_valid & stream_enable;
+  // The migration partition drives the stream flags from registers of its
+  // own, which take the rst_n pin as well as the partition's reset, so that
+  // no gate stands between the partition and the stream ports.
 
   // REQUEST STAGES 1 TO 3
   logic [SECRET_BITS-1:0] hash_key;
@@ -565,15 +555,16 @@ module ftm_top
   ftm_migrate u_migrate (
     .clk                (clk),
     .rst_n              (migrate_reset_n),
+    .stream_rst_n       (rst_n),
     .scan_en            (scan_en),
     .scan_in            (lockup_scan[BANKS-1]),
     .scan_out           (scan_out),
-    .exp_valid          (migrate_exp_valid),
-    .exp_ready          (migrate_exp_ready),
-    .exp_last           (migrate_exp_last),
+    .exp_valid          (exp_valid),
+    .exp_ready          (exp_ready),
+    .exp_last           (exp_last),
     .exp_data           (exp_data),
-    .imp_valid          (migrate_imp_valid),
-    .imp_ready          (migrate_imp_ready),
+    .imp_valid          (imp_valid),
+    .imp_ready          (imp_ready),
     .imp_last           (imp_last),
     .imp_data           (imp_data),
     .mrsp_walk_valid    (mrsp_walk_valid),

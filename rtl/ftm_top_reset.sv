@@ -6,8 +6,7 @@ module ftm_top_reset
   input  logic             rst_n,
   output logic             top_reset_n,
   output logic [BANKS-1:0] bank_reset_n,
-  output logic             migrate_reset_n,
-  output logic             stream_enable     // stream handshakes allowed
+  output logic             migrate_reset_n
 );
 
   logic pin_reset_n;
@@ -18,14 +17,6 @@ module ftm_top_reset
     top_reset_n     <= pin_reset_n;
     bank_reset_n    <= {BANKS{top_reset_n}};
     migrate_reset_n <= top_reset_n;
-  end
-
-  // STREAM HANDSHAKES
-  // The stream ports close on the first edge that samples rst_n low, as the
-  // flow port does, and open only once the migration partition has taken
-  // its own reset, three edges later.
-  always_ff @(posedge clk) begin
-    stream_enable <= rst_n & migrate_reset_n;
   end
 
 endmodule

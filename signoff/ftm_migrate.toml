@@ -44,16 +44,24 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[timing.port]]
 name = "exp_*"
 modes = ["func"]
-input_ns = [0.0, 0.480]
-output_ns = [0.0, 0.480]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.560]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 
 [[timing.port]]
 name = "imp_*"
 modes = ["func"]
-input_ns = [0.0, 0.480]
-output_ns = [0.0, 0.480]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "stream_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.560]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 

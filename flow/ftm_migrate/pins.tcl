@@ -14,7 +14,8 @@ foreach inst [[block] getInsts] {
   }
 }
 set middle [expr {($inner_left + $inner_right) / 2}]
-set exports [concat [port_names exp_valid] [port_names exp_last] [port_names exp_ready] [port_names exp_data*]]
+# The stream reset takes the west end, beside the top's rst_n pin.
+set exports [concat [port_names stream_rst_n] [port_names exp_valid] [port_names exp_last] [port_names exp_ready] [port_names exp_data*]]
 set imports [concat [port_names imp_valid] [port_names imp_last] [port_names imp_ready] [port_names imp_data*]]
 place_pin_row $exports bottom $inner_left $middle $stream_layers
 place_pin_row $imports bottom $middle $inner_right $stream_layers
