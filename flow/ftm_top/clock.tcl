@@ -8,7 +8,7 @@ set_max_transition 320 [current_design]
 # PARTITION CLOCK PINS
 # Each partition's clock pin is kept off the tree builder, with the mean
 # clock arrival at the partition's registers that its views give at the
-# slow corner.
+# slow and the fast corner.
 proc partition_pins_off {} {
   global partition_views partition_pins
   set partition_pins {}
@@ -18,9 +18,12 @@ proc partition_pins_off {} {
       continue
     }
     set views [file dirname [dict get $partition_views $master slow]]
-    set file [open $views/${master}_slow.latency]
-    set latency [string trim [read $file]]
-    close $file
+    set latency {}
+    foreach corner {slow fast} {
+      set file [open $views/${master}_$corner.latency]
+      lappend latency [string trim [read $file]]
+      close $file
+    }
     set pin [$inst findITerm clk]
     $pin disconnect
     lappend partition_pins $pin $latency
@@ -169,29 +172,49 @@ proc partition_balance {} {
   # within 20 ps of the latest of them. A buffer adds about 25 ps, so a
   # group closer than 20 ps is left as it is, or the latest would keep
   # moving.
+  #
+  # The third pass balanced at SS only. The partitions' trees and the wire
+  # of their pin feeds scale less from SS to FF than the top's tree of
+  # cells, so at FF the migration partition's registers sat 88 ps behind
+  # the top's flops, and hold into it from the stream ports could not be
+  # buffered within the setup window at SS. Each group is now judged by a
+  # mix of its SS arrival and its FF arrival scaled to SS by the top's own
+  # tree (clock_balance_fast_weight, 0 for SS alone, 1 for FF alone).
+  global clock_balance_fast_weight
+  set weight $clock_balance_fast_weight
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
-    set sum 0.0
+    set sum_slow 0.0
+    set sum_fast 0.0
     set count 0
     foreach inst [[block] getInsts] {
       if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+        set pin [get_pins [$inst getName]/CLK]
+        set sum_slow [expr {$sum_slow + [get_property $pin arrival_max_rise]}]
+        set sum_fast [expr {$sum_fast + [get_property $pin arrival_min_rise]}]
         incr count
       }
     }
-    set top [expr {$sum / $count}]
+    set top_slow [expr {$sum_slow / $count}]
+    set top_fast [expr {$sum_fast / $count}]
+    set scale [expr {$top_slow / $top_fast}]
+    set top [expr {(1.0 - $weight) * $top_slow + $weight * $scale * $top_fast}]
     set delayed 0
     set arrivals {}
+    set metrics {}
     set latest $top
     foreach {buffer pin latency} $partition_buffers {
-      set arrival [expr {[get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise] + $latency}]
-      lappend arrivals [format "%s %.1f" [[$pin getInst] getName] $arrival]
-      set latest [expr {max($latest, $arrival)}]
+      set clock_pin [get_pins [[$pin getInst] getName]/clk]
+      set slow [expr {[get_property $clock_pin arrival_max_rise] + [lindex $latency 0]}]
+      set fast [expr {[get_property $clock_pin arrival_min_rise] + [lindex $latency 1]}]
+      set metric [expr {(1.0 - $weight) * $slow + $weight * $scale * $fast}]
+      lappend arrivals [format "%s %.1f / %.1f" [[$pin getInst] getName] [expr {$slow - $top_slow}] [expr {$fast - $top_fast}]]
+      lappend metrics $metric
+      set latest [expr {max($latest, $metric)}]
     }
-    foreach {buffer pin latency} $partition_buffers {
-      set arrival [expr {[get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise] + $latency}]
-      if {$arrival <= $latest - 20.0} {
+    foreach {buffer pin latency} $partition_buffers metric $metrics {
+      if {$metric <= $latest - 20.0} {
         delay_input $buffer $master "[$buffer getName]_delay$round"
         incr delayed
       }
@@ -200,7 +223,8 @@ proc partition_balance {} {
       delay_input $root_buffer $master "clock_root_delay$round"
       incr delayed
     }
-    puts [format "Top flops at %.1f ps, partition registers at %s ps, %d buffers added" $top [join $arrivals {, }] $delayed]
+    puts [format "Top flops at %.1f / %.1f ps (SS / FF); partition registers from them at %s ps; %d buffers added" \
+      $top_slow $top_fast [join $arrivals {, }] $delayed]
     if {$delayed == 0} {
       break
     }

@@ -8,6 +8,12 @@ set route_hold_margin 25
 # buffers, 10% of the cells) with only two endpoints below zero at global
 # route (-4.2 ps at FF). It works from the worst endpoint up, so a stop on
 # that limit is reported and the buffers placed until then are kept.
+#
+# The third pass's sign-off found 4 pins over the 320 ps slew limit at SS
+# (up to 356.6 ps, u_request.stage1_data[58] D), each behind the hold
+# buffers that this repair had put on the request inputs; the stage's
+# design repair runs ahead of the hold repair. The slews are therefore
+# repaired again after it, with the same margins.
 rename repair_timing resizer_repair_timing
 proc repair_timing {args} {
   if {[catch {resizer_repair_timing {*}$args} message]} {
@@ -15,6 +21,9 @@ proc repair_timing {args} {
       error $message
     }
     puts "repair_timing $args stopped on the buffer limit: $message"
+  }
+  if {"-hold" in $args} {
+    repair_design -slew_margin 20 -cap_margin 20
   }
 }
 

@@ -31,6 +31,11 @@ set pin_layers {M5 M7}
 set top_routing_layer M7
 set supply_pin_layer M9
 
+# CLOCK
+# Weight of the FF corner in the balance of the partitions' clock pins
+# against the top's flops (see the top's clock steps, PARTITION BALANCE)
+set clock_balance_fast_weight 0.5
+
 # PLACEMENT
 set place_density 0.55
 set scan_chains 8
