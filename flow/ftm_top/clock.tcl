@@ -159,10 +159,13 @@ proc partition_balance {} {
   $tap setPlacementStatus PLACED
   set port_box [[[block] findBTerm clk] getBBox]
   feed $tap $port_net [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}] 100.0
+  # The branches from the tap take a repeater every clock_branch_spacing
+  # um (settings).
+  global clock_branch_spacing
   foreach {buffer pin latency} $partition_buffers {
-    feed $buffer $tap_net $tap_x $tap_y 100.0
+    feed $buffer $tap_net $tap_x $tap_y $clock_branch_spacing
   }
-  feed $root_buffer $tap_net $tap_x $tap_y 100.0
+  feed $root_buffer $tap_net $tap_x $tap_y $clock_branch_spacing
   detailed_placement
 
   # PARTITION BALANCE

@@ -1,8 +1,11 @@
 # REPAIR MARGINS ON GLOBAL ROUTE
 # Hold read 18 to 27 ps worse on the first routed top than on global route
 # (+9.5 to -8.2 ps at SS, -17.8 at FF; run record First full pass), so hold
-# repair on global route aims 25 ps above zero.
-set route_hold_margin 25
+# repair on global route aims 25 ps above zero. The fourth pass's first
+# routed top lost up to 35 ps of hold from global route (+25.0 ps after the
+# repair, -10.3 ps at SS and -8.2 ps at FF on the routed layout), so the
+# margin is now 35 ps.
+set route_hold_margin 35
 
 # At 25 ps the repair reaches the resizer's buffer limit (RSZ-0060, 2,009
 # buffers, 10% of the cells) with only two endpoints below zero at global

@@ -35,6 +35,13 @@ set supply_pin_layer M9
 # Weight of the FF corner in the balance of the partitions' clock pins
 # against the top's flops (see the top's clock steps, PARTITION BALANCE)
 set clock_balance_fast_weight 0.5
+# Repeater spacing on the branches from the clock tap to the partition pin
+# buffers and the top's root, in um. At 40 um the balance at the tree came
+# out as at 100 um (u_migrate -15.8 ps at SS and +14.6 ps at FF against the
+# top's flops, the banks -22 to -26 and +8 to +10), and the top's tree
+# grew by 70 ps; global route then read -45.7 ps of setup after repair
+# (u_bank0/scan_in[5] in the lead), so the spacing stays at 100 um.
+set clock_branch_spacing 100.0
 
 # PLACEMENT
 set place_density 0.55
