@@ -168,14 +168,18 @@ $(1)-route: $(1)-cts
 
 $(1)-eco: $(1)-route
 	@$(RUN) $$($(1)_DIR)/12_eco $$($(1)_DIR)/12_eco.odb \
-	  "$$($(1)_DIR)/11_route.odb $$($(1)_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/eco_apply.tcl $(wildcard $(PROJECT_ROOT)/flow/$(2)/eco_settings.tcl)" \
-	  sh -c "$$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco.tcl && $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_apply.tcl"
+	  "$$($(1)_DIR)/11_route.odb $$($(1)_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/eco_apply.tcl $(wildcard $(PROJECT_ROOT)/flow/$(2)/eco_settings.tcl) $(wildcard $(PROJECT_ROOT)/flow/$(2)/eco_hold.tcl)" \
+	  sh -c "$$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco.tcl && $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_apply.tcl$$($(1)_ECO_HOLD)"
 
 $(1)-final: $(1)-eco
 	@$(RUN) $$($(1)_DIR)/13_final $$($(1)_DIR)/final/final.gds \
 	  "$$($(1)_DIR)/12_eco.odb $$($(1)_DIR)/12_eco_swaps.txt $$($(1)_COMMON) $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_swap.tcl" \
 	  $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/finish.tcl
 endef
+
+# A level with flow/LEVEL/eco_hold.tcl gets a third ECO session, a hold
+# repair on the saved routed database (the top only).
+top_ECO_HOLD = $(if $(wildcard $(PROJECT_ROOT)/flow/ftm_top/eco_hold.tcl), && $(top_ENV) $(ROUTE_OPENROAD) $(PROJECT_ROOT)/flow/ftm_top/eco_hold.tcl)
 
 $(eval $(call route_rules,bank,ftm_bank))
 $(eval $(call route_rules,migrate,ftm_migrate))

@@ -37,7 +37,7 @@ module ftm_migrate_import
   logic                   ready_seen;
   logic                   accepted;
   logic                   arrive_clock;
-
+  (* keep *) logic        ready;            // the partition's copy of imp_ready, see READY
   ftm_clock_gate u_arrive_gate (
     .clk       (clk),
     .enable    (imp_valid),
@@ -176,7 +176,7 @@ module ftm_migrate_import
   // comes three edges later. The port is driven by a register of its own,
   // kept apart from the copy that the partition reads.
   logic ready_next;
-  (* keep *) logic ready;
+  // ready, the partition's copy, is declared with the port registers
   (* keep *) logic port_ready;
 
   assign ready_next = (clear_count_next == 9'd0) & ((fill + 7'(accepted)) <= 7'(READY_LIMIT));
