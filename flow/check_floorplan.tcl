@@ -209,16 +209,27 @@ verdict supply_grid [expr {$above_limit == 0 && $supply_pins > 0}] \
 
 # SCAN
 # Every flop is a scan flop with its enable on scan_en, and each chain runs
-# from scan_in to scan_out through SI and QN.
-set plain [llength [lsearch -all -regexp [lmap inst $cells {[$inst getMaster] getName}] {^(DFF|DHL|DLL)}]]
+# from scan_in to scan_out through SI and QN. The top's lockup latches on
+# the scan hops between partitions (DLL cells named scan_hop[N]...) are the
+# only latches allowed, and a chain passes them from D to Q.
+proc lockup_latch {inst} {
+  return [expr {[string match DLL* [[$inst getMaster] getName]] && [regexp {^scan_hop\\?\[} [$inst getName]]}]
+}
+set plain 0
+set lockups 0
 set scan_flops {}
 foreach cell $cells {
-  if {[string match SDFH* [[$cell getMaster] getName]]} {
+  set master [[$cell getMaster] getName]
+  if {[string match SDFH* $master]} {
     lappend scan_flops $cell
+  } elseif {[lockup_latch $cell]} {
+    incr lockups
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+    incr plain
   }
 }
 verdict flops_swapped [expr {$plain == 0 && [llength $scan_flops] > 0}] \
-  "[llength $scan_flops] scan flops, $plain flops or latches without scan"
+  "[llength $scan_flops] scan flops, $plain flops or latches without scan, $lockups lockup latches"
 
 set enable_net [[[block] findBTerm scan_en] getNet]
 set loose 0
@@ -282,6 +293,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       if {$pin eq "SI"} {
         set next [[$inst findITerm QN] getNet]
         incr length
+        break
+      }
+      if {$pin eq "D" && [lockup_latch $inst]} {
+        set next [[$inst findITerm Q] getNet]
         break
       }
       # A partition's own chain is passed through from its scan input to
