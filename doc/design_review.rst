@@ -233,3 +233,67 @@ test that covers it.
        it was measured.
      - The README gives the figures and how each is measured.
      - README
+
+Review of the third pass
+------------------------
+
+The top's third-pass sign-off (record "Third pass") was read against the
+requirements, and the causes of its misses were traced in the layout, the
+timing reports and a static-drop probe of the placed top. Each row names
+what changed and the run that covers it; the results are in record
+"Fourth pass".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - The top's stream gate stood between two port budgets: setup missed
+       by 9.9 ps at SS from ``u_migrate/exp_valid`` to its port, and hold
+       by 24.4 ps at FF from ``exp_ready`` into ``u_migrate``. The 60 ps
+       that the partition's budgets left the top could not hold the gate,
+       the port buffer and the hold buffers that FF needs.
+     - The partition drives ``exp_valid``, ``exp_last`` and ``imp_ready``
+       from kept registers of their own, which the ``rst_n`` pin clears on
+       ``stream_rst_n``; the gate is gone. The partition's stream budgets
+       widen to 520 ps on inputs and 560 ps on outputs (the plan, section
+       Timing budgets).
+     - ``reset`` (a copy with ``stream_rst_n`` tied high fails it), top
+       sign-off
+   * - T2
+     - high
+     - The partitions' clock pins were balanced against the top's flops at
+       SS only. Their trees and pin feeds scale less from SS to FF than the
+       top's tree of cells, so ``u_migrate``'s registers sat 88 ps behind
+       the top's flops at FF, and hold into it missed.
+     - The balance judges each partition by a mix of its SS arrival and
+       its FF arrival scaled by the top's tree, with both corners'
+       latencies from the views. On the final views the banks come 14 to
+       19 ps early at SS and 13 to 16 ps late at FF, ``u_migrate`` 24 ps
+       early and 12 ps late.
+     - top sign-off, flat timing
+   * - T3
+     - high
+     - Static IR drop read 5.642% of VDD at ``u_bank2`` against the top's
+       2%. Each bank's 69 mW enters the top's grid at its M6 supply pins,
+       which the core grid crossed with M7 at 10.8 um under M8 and M9 at
+       27 um.
+     - The bank grid lays M7 at 5.4 um over each bank, and M8 and M9 go to
+       9 um. OpenROAD's static analysis of the placed top with the
+       partitions' power on their instances read 5.50% before and 1.31%
+       after (a probe, not a sign-off figure).
+     - top sign-off, ``make ir-split``
+   * - T4
+     - medium
+     - Four D pins behind the request inputs' hold buffers exceeded the
+       320 ps slew limit at SS (356.6 ps), because the design repair of
+       the route stage ran ahead of its hold repair.
+     - The top repairs slew and capacitance again after the hold repair,
+       and its ECO swaps drivers within 40 ps of the limit to SLVT.
+     - top sign-off

@@ -11,11 +11,10 @@ fed from VDD and VSS straps on M9.
 What is seen at the ports is specified in the Rhea-FTM interface
 specification, and the budgets are derived in the Rhea-FTM plan. The release
 run has not been made, so each figure below is the latest one recorded and
-names its run: record "Second pass" for the bank (whose layout the third
-pass rebuilt unchanged), record "Third pass" for the migration partition
-and record "First full pass" for the top. Both partitions are signed off.
-The top failed sign-off in the first full pass, and its open items are
-listed in ``signoff/pending``.
+names its run; record "Fourth pass" rebuilt every level. Both partitions
+are signed off. The top failed sign-off in the fourth pass on one pin's
+slew and on a levels item read while the bank's run was rewriting its
+report, and its open items are listed in ``signoff/pending``.
 
 Hand-off
 --------
@@ -70,21 +69,22 @@ Outline and layers
      - 551.988 x 287.82
      - M2 to M7 (clock M4 to M7)
      - M9
-     - First full pass
+     - Fourth pass
    * - ``ftm_bank``
      - 229.23 x 99.9
      - M2 to M6
      - M6
      - Second pass
    * - ``ftm_migrate``
-     - 135.756 x 70.2
+     - 136.242 x 70.2
      - M2 to M5
      - M5
-     - First full pass
+     - Fourth pass
 
 The top's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M7
-straps every 10.8 um that cross the banks' M6 supply pins, and M8 and M9
-straps 1.6 um wide every 27 um. M8 and M9 carry power only. The top lays
+straps every 10.8 um outside the banks and every 5.4 um over them, where
+they cross the banks' M6 supply pins, and M8 and M9 straps 1.6 um wide
+every 9 um. M8 and M9 carry power only. The top lays
 M6 straps over ``u_migrate``, which stops at M5. The abstract blocks every
 layer from M1 to M9 over the core (1.08 um in from the west and east
 edges), so no chip wire may cross the block.
@@ -92,9 +92,8 @@ edges), so no chip wire may cross the block.
 Supplies and IR drop
 --------------------
 
-VDD and VSS each come in on 21 vertical M9 straps, 1.6 um wide at a pitch
-of 27 um, which run from y = 1.07 um to 286.75 um in the top's abstract of
-the first full pass. The chip connects to them from above.
+VDD and VSS each come in on 61 vertical M9 straps, 1.6 um wide at a pitch
+of 9 um, which run the height of the core (fourth pass). The chip connects to them from above.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 because a partition's grid is fed from the top's grid at the partition's
@@ -113,24 +112,25 @@ above the M9 pins is not part of these figures.
      - run
    * - ``ftm_top``
      - 2%
-     - passed, figure not recorded
-     - passed, figure not recorded
-     - First full pass
+     - 1.233%
+     - 1.295%
+     - Fourth pass
    * - ``ftm_bank``
      - 1%
      - 0.431%
      - 0.284%
-     - Second pass
+     - Fourth pass
    * - ``ftm_migrate``
      - 1%
-     - 0.252%
-     - 0.225%
-     - Third pass
+     - 0.242%
+     - 0.237%
+     - Fourth pass
 
 ``make ir-split`` adds the worst partition's drop to the top's, rail by
-rail, against the 3%. It has no recorded result yet. The power at TT was
-9.53 mW for the top's own cells (First full pass), 68.8 mW for each bank
-(Second pass) and 19.0 mW for the migration partition (Third pass).
+rail, against the 3%: 1.664% of VDD and 1.579% of VSS (Fourth pass). The
+power at TT was 68.8 mW for each bank and 19.0 mW for the migration
+partition in their own runs, and the top's run reported 30.4 mW (Fourth
+pass).
 
 Clock
 -----

@@ -285,6 +285,51 @@ DRC count is the detailed router's.
      - 0 (global route)
      - 0
      - 103,585 (66%, global route)
+   * - fourth pass, bank rebuilt on a new machine (record "Fourth pass")
+     - ``ftm_bank``
+     - routed, SIGNOFF PASS
+     - +12.8 (sign-off, SS)
+     - 0.0
+     - +7.9 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 12,295 (55.4%)
+   * - fourth pass, migration, own stream registers, stream budgets 520 / 560 ps (record "Fourth pass")
+     - ``ftm_migrate``
+     - routed, SIGNOFF PASS
+     - +2.4 (sign-off, SS)
+     - 0.0
+     - +6.2 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 5,349 (58.6%)
+   * - fourth pass, top, balance at SS and FF, branches 100 um, hold margin 25 ps (record "Fourth pass")
+     - ``ftm_top``
+     - routed, not kept
+     - -6.7
+     - -10.6
+     - -8.2 (routed, FF)
+     - 0 (global route)
+     - 0
+     - not read
+   * - fourth pass, top, branches 40 um, hold margin 35 ps (record "Fourth pass")
+     - ``ftm_top``
+     - global route, stopped
+     - -45.7
+     - not read
+     - +22.5 (FF)
+     - 0 (global route)
+     - not run
+     - not read
+   * - fourth pass, top, branches 100 um, hold margin 35 ps, hold ECO (record "Fourth pass")
+     - ``ftm_top``
+     - routed, ECO, sign-off below
+     - -6.7
+     - -10.6
+     - +3.1 (ECO session, FF)
+     - 0 (global route)
+     - 0
+     - not read
 
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
@@ -297,5 +342,5 @@ The pictures show each placed level with cells and macros only:
 The scan shift simulation of the placed levels has its own record, "Scan
 shift simulation of the placed levels".
 
-The second pass has its own record, "Second pass", and the third pass
-its own, "Third pass".
+The second pass has its own record, "Second pass", the third pass its
+own, "Third pass", and the fourth pass its own, "Fourth pass".

@@ -17,30 +17,30 @@ ftm_bank,wire_length_um,329032
 ftm_migrate,bench_export_cycles_per_entry,1.0125
 ftm_migrate,bench_flow_ops_per_cycle,1
 ftm_migrate,bench_lookup_latency_max,10
-ftm_migrate,cell_area_um2,2175.76
-ftm_migrate,core_area_um2,9111.92
-ftm_migrate,die_area_um2,9552.82
+ftm_migrate,cell_area_um2,2203.8
+ftm_migrate,core_area_um2,9122.94
+ftm_migrate,die_area_um2,9564.19
 ftm_migrate,excepted_endpoints,0
 ftm_migrate,exceptions,1
-ftm_migrate,hold_slack_ns,0.007806
+ftm_migrate,hold_slack_ns,0.006155
 ftm_migrate,period_ns,0.8403
-ftm_migrate,power_mw,18.9656
-ftm_migrate,setup_slack_ns,0.012227
-ftm_migrate,synth_cells,10564
-ftm_migrate,timed_endpoints,14958
-ftm_migrate,wire_length_um,164024
+ftm_migrate,power_mw,19.0228
+ftm_migrate,setup_slack_ns,0.002439
+ftm_migrate,synth_cells,10646
+ftm_migrate,timed_endpoints,14974
+ftm_migrate,wire_length_um,169312
 ftm_top,bench_export_cycles_per_entry,1.0125
 ftm_top,bench_flow_ops_per_cycle,1
 ftm_top,bench_lookup_latency_max,10
-ftm_top,cell_area_um2,2261.08
+ftm_top,cell_area_um2,2279.9
 ftm_top,core_area_um2,157064
 ftm_top,die_area_um2,158873
 ftm_top,excepted_endpoints,0
 ftm_top,exceptions,1
-ftm_top,hold_slack_ns,-0.024445
+ftm_top,hold_slack_ns,0.010646
 ftm_top,period_ns,0.8403
-ftm_top,power_mw,305.319
-ftm_top,setup_slack_ns,-0.009877
-ftm_top,synth_cells,10178
-ftm_top,timed_endpoints,14618
-ftm_top,wire_length_um,441818
+ftm_top,power_mw,30.3572
+ftm_top,setup_slack_ns,0
+ftm_top,synth_cells,10165
+ftm_top,timed_endpoints,14622
+ftm_top,wire_length_um,441639

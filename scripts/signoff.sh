@@ -177,10 +177,14 @@ if passed build-ftm_bank build-ftm_migrate; then
 else
   not_run build-ftm_top "a partition's build failed"
 fi
-# The top's run starts with its views. Its levels check comes last and
-# reads the partitions' reports then; the summary checks that they ended
-# before it.
+# The top's run waits for the partitions' runs as well as its views. Its
+# levels check needs their reports; started beside them on a warm build,
+# the fourth pass's top run failed levels ("no run of its own has judged
+# this GDS") on the bank's report, which its own run was rewriting, and a
+# levels run after both had ended passed. The summary still checks that
+# they ended before it.
 if passed build-ftm_top; then
+  wait_for signoff-ftm_bank signoff-ftm_migrate
   level_run ftm_top $top_jobs
 else
   not_run signoff-ftm_top "build-ftm_top failed"
