@@ -179,7 +179,8 @@ endef
 
 # A level with flow/LEVEL/eco_hold.tcl gets a third ECO session, a hold
 # repair on the saved routed database (the top only).
-top_ECO_HOLD = $(if $(wildcard $(PROJECT_ROOT)/flow/ftm_top/eco_hold.tcl), && $(top_ENV) $(ROUTE_OPENROAD) $(PROJECT_ROOT)/flow/ftm_top/eco_hold.tcl)
+top_ECO_HOLD = $(if $(wildcard $(PROJECT_ROOT)/flow/ftm_top/eco_hold.tcl), && $(top_ENV) $(ROUTE_OPENROAD) $(PROJECT_ROOT)/flow/ftm_top/eco_hold.tcl \
+  && $(top_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_apply.tcl)
 
 $(eval $(call route_rules,bank,ftm_bank))
 $(eval $(call route_rules,migrate,ftm_migrate))

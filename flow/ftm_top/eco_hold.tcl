@@ -257,3 +257,28 @@ foreach corner {slow fast} {
 }
 report_corners "Timing after the hold ECO"
 report_check_types -max_slew -max_capacitance -violators
+
+# LAST SLEW SWAPS
+# Rerouting the changed nets can lengthen others: on the fourth pass's top
+# the hold ECO left _08297_/A2 at 333.4 ps behind an INVx1 (_08293_), which
+# its SLVT twin brings under the limit. Drivers within the ECO's slew
+# margin of the limit in this extraction take their SLVT twins, and the
+# stage's swap list is written again for a second run of eco_apply.tcl on
+# the saved database (the twins have the same outline and pins).
+if {[file exists $root/flow/$level/eco_settings.tcl]} {
+  source $root/flow/$level/eco_settings.tcl
+}
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 16
+}
+vt_swap_slew slow fast 320 $eco_slew_margin
+set file [open $build/12_eco_swaps.txt w]
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $master]} {
+    puts $file [list [$inst getName] $master]
+  }
+}
+close $file
+report_corners "Timing after the last slew swaps"
+report_check_types -max_slew -max_capacitance -violators
