@@ -297,3 +297,22 @@ what changed and the run that covers it; the results are in record
      - The top repairs slew and capacitance again after the hold repair,
        and its ECO swaps drivers within 40 ps of the limit to SLVT.
      - top sign-off
+   * - T5
+     - medium
+     - The fourth pass's first top sign-off failed its levels check on the
+       bank, whose own run ``make signoff`` had started beside the top's
+       and which was rewriting its report; and ``make top-check`` counted
+       the top's lockup latches as latches without scan and stopped its
+       chain trace at them.
+     - ``make signoff`` starts the top's run once the partitions' runs
+       have ended; the floorplan check counts the lockup latches apart and
+       passes chains through them from D to Q.
+     - top sign-off (levels), ``make top-check`` with a cut chain and a
+       stray latch, which fails
+   * - T6
+     - medium
+     - The hold ECO's reroute lengthened one net: ``_08297_/A2`` reached
+       333.4 ps behind an INVx1, and electrical failed on that pin alone.
+     - The hold ECO ends with the SLVT slew swap on its own extraction, and
+       the swaps are made on the saved database.
+     - top sign-off

@@ -323,10 +323,10 @@ DRC count is the detailed router's.
      - not read
    * - fourth pass, top, branches 100 um, hold margin 35 ps, hold ECO (record "Fourth pass")
      - ``ftm_top``
-     - routed, ECO, sign-off below
-     - -6.7
-     - -10.6
-     - +3.1 (ECO session, FF)
+     - routed, ECO, SIGNOFF PASS (after the last slew swap)
+     - 0.0 (sign-off, SS)
+     - 0.0
+     - +10.6 (sign-off, FF)
      - 0 (global route)
      - 0
      - not read

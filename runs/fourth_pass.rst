@@ -291,3 +291,46 @@ top's path took 644.3 ps against the 520 ps budget and the partition's
 297.8 ps against 295.3 ps: the top's sign-off, which times the partition
 by its Liberty view, passed the same path (``exp_ready`` +68.3 ps at SS on
 the routed layout before the ECO).
+
+Top sign-off after the last slew swap
+-------------------------------------
+
+The hold ECO's session now ends with the SLVT slew swap on its own
+extraction (review row T6). The top's ECO stage ran again (901 s) with
+the same hold ECO and one more swap, ``_08293_`` to its SLVT twin:
+
+.. code-block:: text
+
+   Vt swap for slew: 1 drivers within 40 ps of the 320 ps limit at slow swapped, 0 undone for hold
+   Timing after the last slew swaps   slow setup 0.00   slow hold 23.56   fast setup 54.87   fast hold 3.10
+   ECO: 54 cells swapped to their SLVT twins
+
+The top's own ``signoff run --record -j 14``, started after both
+partitions' runs had ended, took 2,636 s:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 910 s
+   PASS  slack        30 of 30 items passed, 911 s
+   PASS  ir           2 of 2 items passed, 2299 s
+   PASS  drc          3 of 3 items passed, 2469 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS ftm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +54.9 ps at FF and 0.0 ps at SS (the lockup latches'
+time borrowing; every setup item passes), hold +10.6 ps at FF and +32.8 ps
+at SS, clock slew 52.6 ps at TT, port skew 26.0 ps, static IR drop 1.349%
+of VDD and 1.295% of VSS, power 305.5 mW with the partitions' own runs
+counted, mutants 86.7% (control 90%), utilization 66.0%, SLVT 0.3% (54 of
+16,513 cells). ``make ir-split``: VDD 1.349% + 0.431% = 1.780%, VSS
+1.295% + 0.284% = 1.579%, limit 3%. ``make top-targets``,
+``make top-check`` and ``make top-scan-sim`` pass on this layout.
+
+In the first top run above, the levels race also left the banks' power
+out of the top's figures: it reported 30.4 mW and 1.233% of VDD, against
+305.5 mW and 1.349% here, where every partition's own run is counted.
+
+``make flat-timing NUM_CORES=15`` on the signed-off top and both
+partitions' runs gave the same figures as above in all four sessions
+(setup -16.6 ps at SS in mode func, hold +6.2 ps at FF; 14, 13, 11 and
+16 port groups disagree), so the pending row ``flat:timing`` stands.

@@ -39,7 +39,7 @@ ftm_top,excepted_endpoints,0
 ftm_top,exceptions,1
 ftm_top,hold_slack_ns,0.010646
 ftm_top,period_ns,0.8403
-ftm_top,power_mw,30.3572
+ftm_top,power_mw,305.452
 ftm_top,setup_slack_ns,0
 ftm_top,synth_cells,10165
 ftm_top,timed_endpoints,14622
