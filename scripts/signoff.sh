@@ -7,13 +7,14 @@
 #
 # PENDING KEYS
 # signoff itself reads the rows LEVEL:CHECK of signoff/pending. The project's
-# own checks are listed there under these keys, which this script reads:
-#   xprop:reset            four-state reset check (tests/xprop/run.sh passes, run.sh bad fails)
-#   scan-sim:LEVEL         scan shift simulation of ftm_bank, ftm_migrate or ftm_top
-#   targets:LEVEL          make LEVEL-targets on the final layout (bank-, migrate-, top-)
-#   targets:ir-split       make ir-split on the sign-off IR results
-#   pin-order:ftm_top      make top-check, the floorplan check that holds the pin order
-#   flat:timing            make flat-timing, both corners in both modes
+# own checks are listed there under these keys, without a colon, each the
+# name of its step's log; this script reads them:
+#   xprop-reset            four-state reset check (tests/xprop/run.sh passes, run.sh bad fails)
+#   scan-sim-LEVEL         scan shift simulation of ftm_bank, ftm_migrate or ftm_top
+#   targets-LEVEL          make LEVEL-targets on the final layout (bank-, migrate-, top-)
+#   targets-ir-split       make ir-split on the sign-off IR results
+#   pin-order-ftm_top      make top-check, the floorplan check that holds the pin order
+#   flat-timing            make flat-timing, both corners in both modes
 # A miss under a listed key is OPEN. A step that could not run (its build or
 # run failed first), a build, and a row with an unknown own key are FAIL.
 #
@@ -31,8 +32,8 @@ log_dir=${SIGNOFF_LOGS:-build/signoff-run}
 pending_file=${SIGNOFF_PENDING:-signoff/pending}
 dry=${SIGNOFF_DRY:-}
 levels="ftm_bank ftm_migrate ftm_top"
-own_keys="xprop:reset scan-sim:ftm_bank scan-sim:ftm_migrate scan-sim:ftm_top targets:ftm_bank
-  targets:ftm_migrate targets:ftm_top targets:ir-split pin-order:ftm_top flat:timing"
+own_keys="xprop-reset scan-sim-ftm_bank scan-sim-ftm_migrate scan-sim-ftm_top targets-ftm_bank
+  targets-ftm_migrate targets-ftm_top targets-ir-split pin-order-ftm_top flat-timing"
 
 # CORES
 # 15 in all. The stages pin their own threads (4 to placement, 8 from the
@@ -277,14 +278,14 @@ fi
 
 # Own checks, under their pending keys
 declare -A patterns=(
-  [xprop:reset]='^XCHECK|passed an unknown'
-  [scan-sim:ftm_bank]='^SCAN|^scan:' [scan-sim:ftm_migrate]='^SCAN|^scan:' [scan-sim:ftm_top]='^SCAN|^scan:'
-  [targets:ftm_bank]='^FAIL|^TARGET' [targets:ftm_migrate]='^FAIL|^TARGET' [targets:ftm_top]='^FAIL|^TARGET'
-  [targets:ir-split]='^FAIL|^IR SPLIT' [pin-order:ftm_top]='pin_order|^FAIL|^FLOORPLAN'
-  [flat:timing]='^flat timing|^ERROR|exit [0-9]'
+  [xprop-reset]='^XCHECK|passed an unknown'
+  [scan-sim-ftm_bank]='^SCAN|^scan:' [scan-sim-ftm_migrate]='^SCAN|^scan:' [scan-sim-ftm_top]='^SCAN|^scan:'
+  [targets-ftm_bank]='^FAIL|^TARGET' [targets-ftm_migrate]='^FAIL|^TARGET' [targets-ftm_top]='^FAIL|^TARGET'
+  [targets-ir-split]='^FAIL|^IR SPLIT' [pin-order-ftm_top]='pin_order|^FAIL|^FLOORPLAN'
+  [flat-timing]='^flat timing|^ERROR|exit [0-9]'
 )
 for key in $own_keys; do
-  name=${key/:/-}
+  name=$key
   code=$(status_of $name 1)
   text="$(detail $name "^dry run|^not run|${patterns[$key]}")"
   if [ "$code" = 0 ]; then
