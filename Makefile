@@ -22,6 +22,11 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# Figures of the last sign-off runs, as the README and integration notes quote them
+.PHONY: figures
+figures:
+	scripts/figures.py $(BUILD)
+
 # FLOW CHECKS
 .PHONY: ci-flow
 ci-flow:

@@ -9,10 +9,13 @@ face the host DMA engine. The block runs on the one clock ``clk`` and is
 fed from VDD and VSS straps on M9.
 
 What is seen at the ports is specified in the Rhea-FTM interface
-specification, and the budgets are derived in the Rhea-FTM plan. The release
-run has not been made, so each figure below is the latest one recorded and
-names its run; record "Fourth pass" rebuilt every level, and every level
-is signed off there. The open items are listed in ``signoff/pending``.
+specification, and the budgets are derived in the Rhea-FTM plan. Every
+figure below comes from the release run (record "Release run": ``make
+signoff`` from a clean checkout of commit 980dc6f with an empty build
+folder) unless it names another run. Every level is SIGNOFF PASS in that
+run, but the design is not signed off, because flat timing across the
+levels still disagrees with the partition budgets (see Partition budgets).
+The open items are listed in ``signoff/pending``.
 
 Hand-off
 --------
@@ -48,9 +51,11 @@ views, and no database is opened. Every level gets the same set of files:
      - commit, size and sha256 of every file
 
 The partitions' SDC files carry their own port budgets, which the top's
-layout has to meet (see Partition budgets). Note that in the first full
-pass the top's GDS was streamed with the bank's first-pass GDS, and not
-with the signed-off bank of the second pass.
+layout has to meet (see Partition budgets). The top's GDS is streamed
+with the partitions' GDS of the same build, which the top's sign-off run
+judges in its levels check. ``make handoff`` on the release run's build
+wrote 34 files; their sizes and checksums are in its ``MANIFEST``, which
+is not committed.
 
 Outline and layers
 ------------------
@@ -67,17 +72,17 @@ Outline and layers
      - 551.988 x 287.82
      - M2 to M7 (clock M4 to M7)
      - M9
-     - Fourth pass
+     - Release run
    * - ``ftm_bank``
      - 229.23 x 99.9
      - M2 to M6
      - M6
-     - Second pass
+     - Release run
    * - ``ftm_migrate``
      - 136.242 x 70.2
      - M2 to M5
      - M5
-     - Fourth pass
+     - Release run
 
 The top's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M7
 straps every 10.8 um outside the banks and every 5.4 um over them, where
@@ -91,7 +96,8 @@ Supplies and IR drop
 --------------------
 
 VDD and VSS each come in on 61 vertical M9 straps, 1.6 um wide at a pitch
-of 9 um, which run the height of the core (fourth pass). The chip connects to them from above.
+of 9 um, which run the height of the core. The chip connects to them from
+above.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 because a partition's grid is fed from the top's grid at the partition's
@@ -112,23 +118,23 @@ above the M9 pins is not part of these figures.
      - 2%
      - 1.349%
      - 1.295%
-     - Fourth pass
+     - Release run
    * - ``ftm_bank``
      - 1%
      - 0.431%
      - 0.284%
-     - Fourth pass
+     - Release run
    * - ``ftm_migrate``
      - 1%
      - 0.242%
      - 0.237%
-     - Fourth pass
+     - Release run
 
 ``make ir-split`` adds the worst partition's drop to the top's, rail by
-rail, against the 3%: 1.780% of VDD and 1.579% of VSS (Fourth pass). The
-power at TT was 68.8 mW for each bank and 19.0 mW for the migration
-partition in their own runs, and 305.5 mW for the top with them counted
-(Fourth pass).
+rail, against the 3%: 1.780% of VDD and 1.579% of VSS. The power at TT
+was 68.8 mW for each bank and 19.0 mW for the migration partition in their
+own runs, and 305.5 mW for the top with them counted. The SRAMs' share of
+these figures is an estimate (see SRAM views).
 
 Clock
 -----
@@ -137,7 +143,7 @@ Clock
 and at 10 ns (100 MHz) in mode ``shift``. Sign-off takes 25 ps of setup and
 10 ps of hold uncertainty, 5% OCV derates early and late on every cell and
 net, and a BUFx4 ahead of every input, ``clk`` included. The clock pin is on
-M5 at x = 407.05 um (First full pass).
+M5 at x = 406.62 um, on the south edge.
 
 The Liberty views time every port against the ``clk`` pin, with the block's
 tree inside the arcs. The insertion delay below is the mean clock arrival at
@@ -153,24 +159,28 @@ distance of a port register from that mean (limit 42 ps).
      - clock slew at TT (ps, limit 60)
      - run
    * - ``ftm_top``
-     - 400.8 / not recorded / not recorded
-     - 67.0 / not recorded / not recorded
-     - 66.4
-     - First full pass
+     - 574.6 / 442.9 / 366.4
+     - 26.0 / 20.8 / 18.7
+     - 52.6
+     - Release run
    * - ``ftm_bank``
      - 256.4 / 191.0 / 154.2
      - 35.4 / 26.8 / 22.6
      - 53.6
-     - Second pass
+     - Release run
    * - ``ftm_migrate``
-     - 206.9 / 153.8 / 123.4
-     - 29.9 / 25.4 / 23.6
-     - 42.4
-     - Third pass
+     - 205.4 / 152.7 / 122.6
+     - 32.0 / 26.8 / 25.1
+     - 45.4
+     - Release run
 
-The top's port skew and clock slew are open items. Its worst port register
-(``u_request_crossbar0``) sees the clock at 333.8 ps, 67.0 ps ahead of the
-mean.
+The top's insertion delay is long because its tree meets each partition's
+clock pin early by that partition's own insertion delay, so that the
+partitions' registers and the top's see the clock together (Rhea-FTM plan,
+section Clocks and modes). Its worst port register,
+``u_request.stage1_data[47]``, sees the clock at 548.6 ps at SS, 26.0 ps
+ahead of the mean. In mode ``shift`` the clock runs at 100 MHz through the
+same tree.
 
 Ports and budgets
 -----------------
@@ -259,9 +269,11 @@ views are handed off too and a flat analysis needs them.
      - 0
 
 In mode ``shift`` every partition port gets 2,000 ps. Flat timing of the
-first full pass found the top's wires over 336 ps on most bank ports (up to
-504.6 ps into ``u_bank2``), and inputs of ``u_bank1``, ``u_bank3`` and
-``u_migrate`` that change earlier than 30 ps (record "First full pass").
+release run still disagrees with these budgets (``signoff/pending``, row
+``flat-timing``): at SS the top's path into ``u_migrate``'s stream inputs
+takes 644.3 ps against the 520 ps budget, and some partition inputs change
+before their 30 ps (down to -37.2 ps in shift mode at FF). Hold is
+positive in every flat session.
 
 Pin order
 ---------
@@ -284,20 +296,20 @@ pin's layer. ``make top-check`` holds the placed pins to the file.
      - layers
    * - ``req_valid`` to ``rsp_data[99]``
      - 327
-     - 3.708, 404.268
+     - 3.708, 403.836
      - M5 and M7, one every 1.18 to 1.28 um
    * - ``clk``, ``rst_n``, ``scan_*``
      - 19
-     - 407.052, 413.676
+     - 406.620, 413.244
      - M5 and M7
    * - ``exp_*``, ``imp_*``
      - 518
-     - 416.889, 460.953
+     - 416.556, 460.989
      - M3 and M5
 
-The figures come from the top's abstract of the first full pass, in which
-the 327 flow pins run in the file's order. Every pin is 0.2 um deep at the
-die edge (y = 0).
+The figures are pin centres from the top's abstract of the release run,
+in which ``make top-check`` found the 327 flow pins in the file's order.
+Every pin is 0.2 um deep at the die edge (y = 0).
 
 Scan
 ----
@@ -318,27 +330,26 @@ and runs ``clk`` at 100 MHz. The functional mode holds ``scan_en`` at 0.
      - polarity
      - run
    * - ``ftm_top``, through all partitions
-     - 2,967 (chain 7: 2,937), of them 291 (286) top flops
-     - 23,706
-     - inverting
-     - First full pass
+     - 2,970 (chain 7: 2,934), of them 291 (286) top flops
+     - 23,724
+     - non-inverting
+     - Release run
    * - ``ftm_bank``
      - 571 (chain 7: 565)
      - 4,562
      - inverting
-     - Second pass
+     - Release run
    * - ``ftm_migrate``
-     - 394 (chain 7: 392)
-     - 3,150
-     - non-inverting
-     - Third pass
+     - 395 (chain 7: 388)
+     - 3,153
+     - inverting (chain 7: non-inverting)
+     - Release run
 
 Lengths and polarity come from the scan shift simulation on each level's
 final database, which passed on every chain with ``rst_n`` held low. Each
 hop from one partition to the next passes a lockup latch, open while
 ``clk`` is low and clocked from the launching bank's clock pin (Rhea-FTM
-plan, section Clocks and modes). The latches add no flop to a chain. The
-top's chains figure above predates them.
+plan, section Clocks and modes). The latches add no flop to a chain.
 
 SRAM views
 ----------
@@ -356,70 +367,110 @@ DRC markers
 -----------
 
 Sign-off passes ASAP7 DRC when no error falls outside the rules that stock
-blocks break too. Markers in those rules are counted and not judged, and
-the deck runs on a sample of windows. The top's count was not recorded in
-the first full pass.
+blocks break too, and every level had no such error. Markers in those
+rules are counted and not judged, and the deck runs on a sample of
+windows. The counts below are the release run's, by rule, as
+``scripts/figures.py`` reads them from each level's marker file. Most of
+the top's markers are via enclosure rules (``.AUX.2``) on the M5 to M9
+grid.
 
 .. list-table::
    :header-rows: 1
 
    * - rule
-     - ``ftm_bank`` (Second pass)
-     - ``ftm_migrate`` (First full pass)
+     - ``ftm_bank``
+     - ``ftm_migrate``
+     - ``ftm_top``
+   * - V7.M8.AUX.2
+     -
+     -
+     - 130,144
    * - V4.M5.AUX.2
      - 10,863
-     - 3,878
+     - 3,898
+     - 49,619
+   * - V6.M7.AUX.2
+     -
+     -
+     - 35,379
    * - V2.M3.AUX.2
      - 5,027
-     - 1,848
+     - 1,880
+     - 20,937
    * - V5.M6.AUX.2
      - 3,914
      -
+     - 12,983
    * - M1.S.2
      - 2,054
-     - 2,010
+     - 1,996
+     - 5,518
    * - LIG.S.4-5
      - 1,967
-     - 1,976
+     - 1,963
+     - 5,476
    * - M4.S.5
      - 1,478
-     - 1,270
+     - 1,595
+     - 3,332
    * - V1.S.4
      - 391
-     - 368
+     - 327
+     - 937
    * - V0.S.1
      - 231
-     - 123
+     - 124
+     - 384
    * - M5.S.5
      - 114
      -
+     - 350
    * - M1.S.6
      - 50
-     - 3
+     - 31
+     - 60
    * - M4.S.3
      - 31
-     - 9
+     - 11
+     - 40
+   * - M9.S.8
+     -
+     -
+     - 61
    * - M4.S.4
      - 21
-     - 7
+     - 3
+     - 32
+   * - M8.S.8
+     -
+     -
+     - 31
+   * - LIG.LISD.S.7
+     -
+     -
+     - 4
+   * - GATE.ACTIVE.S.4
+     -
+     - 1
+     -
    * - total
      - 26,141 in 46 of 230 windows
-     - 11,679 in 36 of 112 windows (Third pass)
+     - 11,829 in 36 of 112 windows
+     - 265,287 in 325 of 1,624 windows
 
 What was not checked
 --------------------
 
-- No level but the bank has passed sign-off, and no run has signed off the
-  three levels together.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 - The kit has no antenna rules, so antennas were not checked.
-- Current density was not judged.
-- DRC ran on sampled windows only, and not on the SRAMs, which have no
+- Current density was not judged (ASAP7's technology LEF gives no limit).
+- DRC ran on sampled windows only, and not inside the SRAMs, which have no
   layout.
 - The hand-off's Liberty and SDC files have been read only by the sessions
   that wrote them, and by no chip-level flow.
-- Flat timing disagrees with the partition budgets (records "First full
-  pass" and "Second pass").
+- Flat timing disagrees with the partition budgets (``signoff/pending``,
+  row ``flat-timing``); see Partition budgets.
 - The scan chains were shifted in a simulation without delays, and no test
   pattern has been generated.
+- Gate-level simulation with timing was not run.

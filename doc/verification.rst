@@ -61,7 +61,8 @@ reset.
 Mutants
 -------
 
-Measured with ``signoff run --only mutants`` at commit c2bc1be.
+Measured in the release run (record "Release run"), the full sign-off run
+of every level at commit 980dc6f.
 
 .. list-table::
    :header-rows: 1
@@ -70,14 +71,19 @@ Measured with ``signoff run --only mutants`` at commit c2bc1be.
      - all (bar 26 of 30)
      - control (bar 14 of 20)
    * - ``ftm_top``
-     - 27
+     - 26
      - 18
    * - ``ftm_bank``
-     - 27
+     - 26
      - 16
    * - ``ftm_migrate``
-     - 29
-     - 20
+     - 28
+     - 19
+
+The release run's survivors, by the tool's numbers, are 9, 15, 22, 23, 91,
+92, 98 and 103 in the bank, 11, 26 and 107 in the migration partition, and
+3, 25, 30, 33, 97 and 108 at the top. The lists below come from earlier
+draws and have not been matched against these one by one.
 
 Survivors that no port can show, by reasoning on the RTL and not by proof:
 

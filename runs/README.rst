@@ -330,6 +330,33 @@ DRC count is the detailed router's.
      - 0 (global route)
      - 0
      - not read
+   * - release run, ``make signoff`` on a clean clone (record "Release run")
+     - ``ftm_bank``
+     - routed, ECO, SIGNOFF PASS
+     - +12.8 (sign-off, SS)
+     - 0.0
+     - +7.9 (sign-off, FF)
+     - not read
+     - 0
+     - 22,900 (55.4%)
+   * - release run (record "Release run")
+     - ``ftm_migrate``
+     - routed, ECO, SIGNOFF PASS
+     - +2.4 (sign-off, SS)
+     - 0.0
+     - +6.2 (sign-off, FF)
+     - not read
+     - 0
+     - 9,564 (58.6%)
+   * - release run (record "Release run")
+     - ``ftm_top``
+     - routed, ECO, SIGNOFF PASS
+     - 0.0 (sign-off, SS)
+     - 0.0
+     - +10.6 (sign-off, FF)
+     - not read
+     - 0
+     - 158,873 (66.0%)
 
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
@@ -343,4 +370,5 @@ The scan shift simulation of the placed levels has its own record, "Scan
 shift simulation of the placed levels".
 
 The second pass has its own record, "Second pass", the third pass its
-own, "Third pass", and the fourth pass its own, "Fourth pass".
+own, "Third pass", the fourth pass its own, "Fourth pass", and the run
+that decided sign-off and release 1.0 its own, "Release run".
