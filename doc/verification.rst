@@ -13,7 +13,9 @@ directed cases that the ``cases`` run replays.
 Runs
 ----
 
-All twelve runs pass at commit c2bc1be and take 3.6 s together in Verilator.
+All twelve runs pass, and take about 3.0 s together in Verilator (``signoff
+run signoff/ftm_top.toml --only bench`` on the bench that follows release
+1.0, whose three stronger runs are described under Mutants).
 
 .. list-table::
    :header-rows: 1
@@ -27,15 +29,18 @@ All twelve runs pass at commit c2bc1be and take 3.6 s together in Verilator.
      - one flow at full rate in one bank during a walk, consecutive packets of
        one flow building on the latest state, imports into the hammered bank
    * - ``two_flows``
-     - two full-rate rows in one bank, the row cache's load and merge cases
+     - two full-rate rows in one bank, the row cache's load and merge cases,
+       imports into each bank beside two rows looked up in every cycle
    * - ``three_flows``
-     - three full-rate rows in one bank: the walk waits and then completes
+     - three full-rate rows in one bank: the walk waits and then completes,
+       also a walk of flagged rows for each bank held in turn
    * - ``import_reject``
      - full buckets, duplicate keys, NONE records, a 3,000-entry table walked
        and then re-exported row by row
    * - ``backpressure``
      - ``exp_ready`` and ``imp_valid`` toggling, the staging buffer's limit
-       under a stalled stream, end of walk behind returned records
+       under a stalled stream, end of walk behind returned records, a DMA
+       engine that raises ``exp_ready`` only after it sees ``exp_valid``
    * - ``config``
      - every register, BUSY during walks, clears in mid-traffic, imports at
        each distance from a clearing CONFIG
@@ -82,28 +87,66 @@ of every level at commit 980dc6f.
 
 The release run's survivors, by the tool's numbers, are 9, 15, 22, 23, 91,
 92, 98 and 103 in the bank, 11, 26 and 107 in the migration partition, and
-3, 25, 30, 33, 97 and 108 at the top. The lists below come from earlier
-draws and have not been matched against these one by one.
+3, 25, 30, 33, 97 and 108 at the top. After the release, three runs were
+made stronger. With them, ``signoff run --only mutants`` at each level
+caught 29 of 30 and 19 of 20 in the migration partition, 27 of 30 and 19
+of 20 at the top, and 26 of 30 and 16 of 20 in the bank.
+
+Survivors that a run now catches, with the sign-off tool's numbers. Each
+check was seen to fail on a copy of the RTL with the mutant planted by hand
+and to pass on the RTL:
+
+- Migration partition: the export register's valid copy held high (11), so a
+  record waits in the skid register until ``exp_ready`` is high. The
+  specification puts no rule on ``exp_ready``, so the ``backpressure`` run
+  ends with a DMA engine that raises it only after it has seen ``exp_valid``,
+  and every walk must still end.
+- Top: row-cache entry 1 of bank 1 never hitting (108). The specification
+  leaves a bank at full rate without free slots only when the lookups go to
+  three or more of its rows. The ``two_flows`` run looks up two rows of each
+  bank in every cycle, each row twice in a row, and imports into the bank's
+  other rows must finish meanwhile. With one entry both rows miss on every
+  lookup.
+- Top: the walk-done bit of one bank held high (33). The ``three_flows`` run
+  flags one row in each bank in turn and holds that bank with three full-rate
+  rows during a walk of flagged rows. The other banks finish within a few
+  hundred cycles, and the walk must still wait for the held bank.
 
 Survivors that no port can show, by reasoning on the RTL and not by proof:
 
-- Bank: a reject raised together with a dropped NONE insert, which the
-  landed pulse overrides; a permuted order of the clear's row writes; three
-  ``clearing`` guards on paths that no operation reaches while the bank
-  clears; an insert slot with nothing loaded, which the scheduler never
-  issues; the walk-done bit of an idle bank, used only after a walk start.
+- Bank: a reject raised together with a dropped NONE insert, which the landed
+  pulse overrides (9); bit 6 of one action macro's address inverted at every
+  access but the clear's, which writes every row, so the macro only holds its
+  words at other rows (15); three ``clearing`` guards, on the walk request,
+  the write-back and the flow read, on paths that no operation reaches while
+  the bank clears (22, 91, 98); the walk buffer's present bit set by a reset
+  or clear (23), since a drain follows only a walker slot, which loads that
+  bit, and no drain is in flight at a reset or a clear; an insert slot with
+  nothing loaded, which the scheduler never issues (92); the walk-done bit of
+  an idle bank, used only after a walk start (103).
 - Migration partition: the end-of-walk record committed earlier than a
-  returned record, an order that the specification leaves free.
-- Top: a flag clear at a cursor row that only rests at row 0, and a walk
-  slot issued only when free by the same rule in the bank.
+  returned record, an order that the specification leaves free. The
+  end-of-walk record written above the shared limit of the export buffer, or
+  in a cycle that wants a buffer read (26). No walk entry is in flight by then
+  and the fill stays below 64 (49 at most in the bench). Returned records wait
+  behind the end-of-walk record as before, so the export order is the same and
+  only a buffer read moves by one cycle. The export register's end flag
+  cleared by the ``rst_n`` pin alone (107). The partition's reset follows the
+  pin by three edges, and in those edges every source of an export record is
+  held in reset, so the flag loads zero either way.
+- Top: a flag clear at a cursor row other than 0 outside the re-export read
+  (3). Between walks the cursor rests only at row 0, where the ``reexport``
+  run catches the clear. Elsewhere it stays on a row only while the main pass
+  waits, when the row's flag is clear, or while the re-export pass waits to
+  read a flagged row, whose read clears the flag anyway. A walk slot issued
+  only when free by the same rule in the bank (30).
 
 Survivors that the specification does not yet bound, so no test can catch
 them:
 
-- a scrub delayed by one tick, or an old way skipped for one scrub pass
-  (no pass-time bound tight enough for a short run);
-- row-cache entry 1 of one bank never hitting, which costs free slots but
-  gives correct results (no stated slot rate for two cached rows).
+- a scrub delayed by one tick, when the age bit 0 of one way is lost (25), or
+  an old way skipped for one scrub pass, when an insert write marks it done
+  (97), since no pass-time bound is tight enough for a short run.
 
 Model findings
 --------------

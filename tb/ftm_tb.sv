@@ -183,7 +183,7 @@ module ftm_tb;
   longint     imports_rejected;
 
   // EXPORT STREAM AND WALK
-  int         export_mode;          // 0 always ready, 1 random, 2 random with stalls
+  int         export_mode;          // 0 always ready, 1 random, 2 random with stalls, 3 after each offer
   int         export_percent;
   int         export_stall;
   bit         walk_active;
@@ -394,6 +394,34 @@ module ftm_tb;
     end
     fail($sformatf("no key found for bank %0d", bank));
     return key;
+  endfunction
+
+  function automatic bit [103:0] key_for_bank_apart(int bank, int taken_rows [$]);
+    bit [103:0] key;
+    bit [9:0]   bucket;
+    bit         taken;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = key_for_bank(bank, -1);
+      bucket = bucket_of(key);
+      taken = key_is_known(key);
+      foreach (taken_rows[i]) if (int'(bucket[9:2]) == taken_rows[i]) taken = 1;
+      if (!taken) return key;
+    end
+    fail($sformatf("no key found for bank %0d apart from %0d rows", bank, taken_rows.size()));
+    return key;
+  endfunction
+
+  function automatic int free_ways(int bucket);
+    int count;
+    count = 0;
+    for (int w = 0; w < WAYS; w++) if (table_rows[bucket][w].state == 0) count++;
+    return count;
+  endfunction
+
+  function automatic int row_of(bit [103:0] key);
+    bit [9:0] bucket;
+    bucket = bucket_of(key);
+    return int'(bucket[9:2]);
   endfunction
 
   // AGE
@@ -1312,6 +1340,7 @@ module ftm_tb;
     case (export_mode)
       0: next_exp_ready = 1;
       1: next_exp_ready = random_below(100) < export_percent;
+      3: next_exp_ready = exp_valid && !exp_ready;
       default: begin
         if (export_stall > 0) begin
           export_stall--;
@@ -1598,6 +1627,13 @@ module ftm_tb;
     return (way < 0) ? 4'd1 : 4'((table_rows[bucket_of(key)][way].state % 15) + 1);
   endfunction
 
+  task automatic lookups_only(bit [103:0] keys [$]);
+    traffic_on = 1;
+    flow_mode = 1;
+    flow_keys = keys;
+    flow_writebacks = 0;
+  endtask
+
   task automatic settle();
     traffic_off();
     idle(LATENCY + 2);
@@ -1739,6 +1775,29 @@ module ftm_tb;
     idle(LATENCY + 2);
     lookup_now(first);
     lookup_now(second);
+
+    // Two rows of each bank in every cycle, lookups only, each row twice in a row
+    // Both rows stay cached, so the bank keeps its free slots and imports into its other
+    // rows finish while the lookups go on.
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [103:0] pair [2];
+      int         taken [$];
+      longint     start;
+      pair[0] = key_for_bank_apart(bank, taken);
+      taken.push_back(row_of(pair[0]));
+      pair[1] = key_for_bank_apart(bank, taken);
+      taken.push_back(row_of(pair[1]));
+      lookups_only('{pair[0], pair[0], pair[1], pair[1]});
+      run(20);
+      for (int i = 0; i < 12; i++) begin
+        queue_import(make_record(key_for_bank_apart(bank, taken), 4'd2, 12'd0, random_action()), i == 11);
+      end
+      start = cycle;
+      wait_imports(1500);
+      $display("12 imports into bank %0d beside two full-rate rows took %0d cycles", bank, cycle - start);
+      traffic_off();
+    end
+    idle(LATENCY + 2);
   endtask
 
   task automatic test_three_flows();
@@ -1757,16 +1816,38 @@ module ftm_tb;
     end
     wait_imports(4000);
 
-    traffic_on = 1;
-    flow_mode = 1;
-    flow_keys = '{keys[0], keys[1], keys[2]};
-    flow_writebacks = 0;
+    lookups_only('{keys[0], keys[1], keys[2]});
     begin_walk(0);
     run(3000);
     $display("walk %s after 3000 cycles of three full-rate rows in bank 3", walk_active ? "waiting" : "finished");
     traffic_off();
     finish_walk(15000);
     for (int i = 0; i < 3; i++) lookup_now(keys[i]);
+
+    // One flagged row in each bank in turn, that bank held by three full-rate rows
+    // The other banks finish their pass within a few hundred cycles, and the walk must
+    // still wait for the held bank.
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [103:0] hold [3];
+      bit [103:0] guest;
+      int         taken [$];
+      for (int i = 0; i < 3; i++) begin
+        hold[i] = key_for_bank_apart(bank, taken);
+        taken.push_back(row_of(hold[i]));
+      end
+      guest = key_for_bank_apart(bank, taken);
+      while (free_ways(int'(bucket_of(guest))) == 0) guest = key_for_bank_apart(bank, taken);
+      queue_import(make_record(guest, 4'd5, 12'd0, random_action()), 1);
+      wait_imports(2000);
+      lookups_only('{hold[0], hold[1], hold[2]});
+      begin_walk(1);
+      run(600);
+      if (!walk_active) fail($sformatf("walk of flagged rows ended while bank %0d had no free slot", bank));
+      traffic_off();
+      finish_walk(4000);
+      if (last_walk_rows != 1) fail($sformatf("walk of flagged rows re-exported %0d rows, one was updated",
+                                              last_walk_rows));
+    end
   endtask
 
   task automatic test_import_reject();
@@ -1960,6 +2041,18 @@ module ftm_tb;
     finish_walk(8000);
     wait_imports(6000);
     if (last_walk_reexported != 0) fail("walk of flagged rows with no flag sent records");
+
+    // Ready only after an offer
+    // Nothing bounds exp_ready, so a DMA engine may hold it low until it sees exp_valid.
+    // Every record must then still be offered and every walk end.
+    export_mode = 3;
+    queue_returned_imports(20);
+    wait_imports(4000);
+    begin_walk(1);
+    finish_walk(4000);
+    begin_walk(0);
+    finish_walk(12000);
+    export_mode = 0;
   endtask
 
   task automatic test_config();
