@@ -269,8 +269,11 @@ views are handed off too and a flat analysis needs them.
      - 0
 
 In mode ``shift`` every partition port gets 2,000 ps. Flat timing of the
-release run still disagrees with these budgets (``signoff/pending``, row
-``flat-timing``): at SS the top's path into ``u_migrate``'s stream inputs
+release run's layouts still disagrees with these budgets in 10 port groups
+at SS and 7 at FF in mode ``func`` (9 and 12 in ``shift``, with the flat
+check that counts the lockup latches' capture to their closing edge;
+record "Fifth pass"; ``signoff/pending``, row ``flat-timing``): at SS the
+top's path into ``u_migrate``'s stream inputs
 takes 644.3 ps against the 520 ps budget, and some partition inputs change
 before their 30 ps (down to -37.2 ps in shift mode at FF). Hold is
 positive in every flat session.

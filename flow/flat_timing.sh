@@ -17,7 +17,7 @@ if [ "${1:-}" = cases ]; then
   failures=0
   export FLAT_OUT=$FLAT_OUT/cases
   mkdir -p "$FLAT_OUT"
-  for case in flat_missing_layout:missing flat_missing_module:"does not link" flat_unannotated:"not fully annotated"; do
+  for case in flat_missing_layout:missing flat_missing_module:"does not link" flat_unannotated:"not fully annotated" flat_latch_report:"no maximum time borrow"; do
     name=${case%%:*}
     expected=${case#*:}
     log=$FLAT_OUT/$name.log

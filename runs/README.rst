@@ -357,6 +357,33 @@ DRC count is the detailed router's.
      - not read
      - 0
      - 158,873 (66.0%)
+   * - fifth pass, new partition budgets, clean clone of b69cd8e (record "Fifth pass")
+     - ``ftm_bank``
+     - routed, ECO, SIGNOFF PASS
+     - +5.7 (sign-off, SS)
+     - 0.0
+     - +6.0 (sign-off, FF)
+     - not read
+     - 0
+     - 22,900
+   * - fifth pass (record "Fifth pass")
+     - ``ftm_migrate``
+     - routed, ECO, SIGNOFF FAIL (routing)
+     - +9.8 (sign-off, SS)
+     - 0.0
+     - +7.5 (sign-off, FF)
+     - not read
+     - 2 (one M4 short, one M4 spacing)
+     - 9,564
+   * - fifth pass (record "Fifth pass")
+     - ``ftm_top``
+     - global route failed (GRT-0228)
+     - -118.0 (start of the repair on global route)
+     - -17,751.7
+     - not run
+     - not read
+     - not run
+     - not reached
 
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
@@ -371,4 +398,6 @@ shift simulation of the placed levels".
 
 The second pass has its own record, "Second pass", the third pass its
 own, "Third pass", the fourth pass its own, "Fourth pass", and the run
-that decided sign-off and release 1.0 its own, "Release run".
+that decided sign-off and release 1.0 its own, "Release run". The
+rebuild on budgets derived from the release run's top, which stopped in
+the top's global route, has its own, "Fifth pass".
