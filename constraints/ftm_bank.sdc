@@ -44,15 +44,42 @@ if {![info exists ::env(FTM_TIMING_VIEW)]} {
 }
 
 # PORT BUDGETS
-# Every bank port is registered near its pin, and the top's wire on the
-# other side gets 40% of the period.
-# Inputs come from the top's registers, whose clock-to-output and wire take
-# 30 ps or more at FF. The top's own timing holds it to that minimum, and
-# the partition's input registers need no hold buffers for the rest.
+# Every bank port is registered near its pin. The budgets are the top's
+# share of the period on the other side of the pin, measured by flat timing
+# on the placed and routed top of the release run (record "Fifth pass",
+# section Budgets) and split so that either side keeps a margin at SS: the
+# top's worst path into any bank, and the bank's worst path from or to the
+# pin, against the rest of the period less the setup uncertainty.
+#   crossbar and cfg_ inputs  490 ps  top 451.7 (breq_insert_entry), bank 214.4
+#   rst_n                     375 ps  top 348.6, bank 422.8 of 440
+#   brsp_ outputs             500 ps  top 469.4 (brsp_data), bank 286.7 of 315
+#   scan_out                  420 ps  top 248.4 to the lockup latches' closing, bank 344.8 of 395
+# The earliest input change is what the top delivers at FF, the top's
+# registers' clock-to-output less the clock skew between them and the bank:
+# down to 3.9 ps before the mean clock arrival, so the budget is 15 ps
+# before it. The outputs may change no earlier than 15 ps after it, since
+# the top's capture registers asked 1.9 ps more than zero at FF.
+# In shift mode the scan chains cross between partitions through the top's
+# lockup latches, which open at the falling edge: a scan input arrives half
+# a period and the latch's delay after the clock (5,092 ps at SS), so its
+# budget is 6,000 ps. scan_en runs through a buffer chain of some 1,900 ps
+# in the top and reaches the bank at 3,880 ps; its budget is 4,500 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [dict get {func 336 shift 2000} $mode]
-set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 30 $inputs
-set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set reset [get_ports rst_n]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set input_budget [dict get {func 490 shift 2000} $mode]
+set reset_budget [dict get {func 375 shift 2000} $mode]
+set output_budget [dict get {func 500 shift 2000} $mode]
+set scan_output_budget [dict get {func 420 shift 2000} $mode]
+set_input_delay {*}$outside -max $input_budget $inputs
+set_input_delay {*}$outside -max $reset_budget $reset
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 6000 $scan_inputs
+  set_input_delay {*}$outside -max 4500 [get_ports scan_en]
+}
+set_input_delay {*}$outside -min -15 $inputs
+set_output_delay {*}$outside -max $output_budget $outputs
+set_output_delay {*}$outside -max $scan_output_budget $scan_outputs
+set_output_delay {*}$outside -min -15 $outputs

@@ -289,7 +289,8 @@ proc partition_budgets {level inputs outputs} {
           -clock - -reference_pin { incr index }
           -max - -min { lappend sides [string trimleft $word -] }
           default {
-            if {![string match -* $word]} {
+            # A negative delay is a value, not an option.
+            if {![string match -* $word] || [string is double -strict $word]} {
               lappend values $word
             }
           }
@@ -412,6 +413,93 @@ proc pin_times {pin side} {
     $iterator finish
   }
   return $times
+}
+
+# LATCH CAPTURE
+# The scan hops between partitions end on the top's lockup latches. A
+# latch's setup requirement, as the path iterator gives it, is its opening
+# edge; the data may arrive up to the latch's maximum time borrow later,
+# before it closes. What the top takes on its side of an output pin that
+# a latch captures is therefore counted to the closing requirement: the
+# opening requirement plus the maximum borrow that the timer reports for
+# that latch. A report without that figure stops the check.
+set latches {}
+foreach latch [all_registers -level_sensitive] {
+  dict set latches [get_full_name $latch] 1
+}
+note "Lockup latches and other level-sensitive registers: [dict size $latches]"
+set latch_borrows {}
+proc latch_borrow {pin} {
+  set name [get_full_name $pin]
+  if {[dict exists $::latch_borrows $name]} {
+    return [dict get $::latch_borrows $name]
+  }
+  sta::redirect_string_begin
+  report_checks -to $pin -path_delay max -format full
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\s*max time borrow\s+(-?[0-9.]+)\s*$} $text -> borrow]} {
+    stop "no maximum time borrow in the report of latch input $name"
+  }
+  dict set ::latch_borrows $name $borrow
+  return $borrow
+}
+
+# The top may buffer the net between the partition pin and the latch, so
+# the allowance applies to a load pin whose every path forward, through
+# combinational cells only, ends on latch inputs within 16 cells; it is the
+# smallest maximum borrow among them. A load that reaches an edge-triggered
+# register, a port, a macro or no end within 16 cells gets none.
+set edge_registers {}
+foreach register [all_registers -edge_triggered] {
+  dict set edge_registers [get_full_name $register] 1
+}
+proc latch_allowance {pin} {
+  if {![dict size $::latches]} {
+    return 0
+  }
+  set allowance ""
+  set front [list $pin]
+  for {set depth 0} {[llength $front] && $depth < 16} {incr depth} {
+    set next {}
+    foreach load $front {
+      if {[$load is_top_level_port]} {
+        return 0
+      }
+      set instance [$load instance]
+      set name [get_full_name $instance]
+      if {[dict exists $::latches $name]} {
+        set borrow [latch_borrow $load]
+        if {$allowance eq "" || $borrow < $allowance} {
+          set allowance $borrow
+        }
+        continue
+      }
+      if {[dict exists $::edge_registers $name] || [get_property $instance ref_name] in $::ram_cells} {
+        return 0
+      }
+      set pins [$instance pin_iterator]
+      while {[$pins has_next]} {
+        set output [$pins next]
+        if {[get_property $output direction] ne "output"} {
+          continue
+        }
+        set connected [$output connected_pin_iterator]
+        while {[$connected has_next]} {
+          set other [$connected next]
+          if {($other ne $output) && ([$other is_top_level_port] || ([$other is_leaf] && [$other is_load]))} {
+            lappend next $other
+          }
+        }
+        $connected finish
+      }
+      $pins finish
+    }
+    set front $next
+  }
+  if {[llength $front] || $allowance eq ""} {
+    return 0
+  }
+  return $allowance
 }
 
 # OWN RESULTS
@@ -550,6 +638,7 @@ foreach {instance level} $partitions {
             continue
           }
           set wire [expr {$arrival - [lindex [dict get $driver_late $edge] 0]}]
+          set required [expr {$required + [latch_allowance $pin]}]
           lappend pin_setup $slack
           lappend pin_top [expr {$clock_mean + $period - $setup_margin - ($required - $wire)}]
         }
@@ -627,7 +716,9 @@ foreach {key values} $groups {
   if {$early < 0} {
     lappend marks EARLY
   }
-  if {($setup < 0 || $hold < 0) && (!$own_known || $own_passed)} {
+  # Slacks count at the table's resolution of 0.1 ps: a latch that borrows
+  # has a slack of zero, which the timer may give as -1e-10 ps.
+  if {([format %.1f $setup] < 0 || [format %.1f $hold] < 0) && (!$own_known || $own_passed)} {
     lappend marks SLACK
   }
   if {[llength $marks]} {
