@@ -26,19 +26,61 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# Port budgets as the SDC sets them (constraints, PORT BUDGETS), measured on
+# the release run's placed top
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.030, 0.336]
-output_ns = [0.0, 0.336]
+input_ns = [-0.015, 0.375]
+output_ns = [-0.015, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "breq_*"
+modes = ["func"]
+input_ns = [-0.015, 0.490]
+output_ns = [-0.015, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [-0.015, 0.490]
+output_ns = [-0.015, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "brsp_*"
+modes = ["func"]
+input_ns = [-0.015, 0.420]
+output_ns = [-0.015, 0.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.030, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [-0.015, 2.0]
+output_ns = [-0.015, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.015, 6.0]
+output_ns = [-0.015, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [-0.015, 4.5]
+output_ns = [-0.015, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 

@@ -41,11 +41,37 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["tb/models/fakeram7_64x256.v"]
 
+# Port budgets as the SDC sets them (constraints, PORT BUDGETS), measured on
+# the release run's placed top
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [-0.020, 0.500]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "mrsp_*"
+modes = ["func"]
+input_ns = [-0.020, 0.500]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
 [[timing.port]]
 name = "exp_*"
 modes = ["func"]
 input_ns = [0.0, 0.520]
-output_ns = [0.0, 0.560]
+output_ns = [0.0, 0.520]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 
@@ -53,7 +79,7 @@ load_ff = 8.0
 name = "imp_*"
 modes = ["func"]
 input_ns = [0.0, 0.520]
-output_ns = [0.0, 0.560]
+output_ns = [0.0, 0.520]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 
@@ -61,22 +87,54 @@ load_ff = 8.0
 name = "stream_rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.520]
-output_ns = [0.0, 0.560]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 8.0
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.030, 0.336]
-output_ns = [0.0, 0.336]
+output_ns = [0.0, 0.520]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.030, 2.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "exp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 2.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "imp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 2.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "stream_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 2.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
