@@ -255,25 +255,42 @@ views are handed off too and a flat analysis needs them.
    * - partition ports
      - outside, max (ps)
      - outside, min (ps)
-   * - ``ftm_bank``, every port
-     - 336
-     - 30 on inputs, 0 on outputs
-   * - ``ftm_migrate``, crossbar, insert and ``cfg_*`` ports
-     - 336
-     - 30 on inputs, 0 on outputs
+   * - ``ftm_bank``, crossbar, insert and ``cfg_*`` inputs
+     - 490
+     - -15
+   * - ``ftm_bank``, ``rst_n``
+     - 375
+     - -15
+   * - ``ftm_bank``, ``brsp_*`` outputs
+     - 500
+     - -15 (held until 15 ps after the clock)
+   * - ``ftm_bank``, ``scan_out``
+     - 420
+     - -15
+   * - ``ftm_migrate``, crossbar, insert and ``cfg_*`` inputs
+     - 500
+     - -20
+   * - ``ftm_migrate``, ``rst_n``
+     - 320
+     - -20
+   * - ``ftm_migrate``, ``mins_*``, ``mwalk_enable`` and ``scan_out``
+     - 400
+     - 0
    * - ``ftm_migrate``, ``exp_*``, ``imp_*`` and ``stream_rst_n`` inputs
      - 520 (the top's 420 and 100 for its own path)
      - 0
    * - ``ftm_migrate``, ``exp_*`` and ``imp_*`` outputs
-     - 560 (the top's 420 and 140 for its own path)
+     - 520 (the top's 420 and 100 for its own path)
      - 0
 
-In mode ``shift`` every partition port gets 2,000 ps. Flat timing of the
-release run still disagrees with these budgets (``signoff/pending``, row
-``flat-timing``): at SS the top's path into ``u_migrate``'s stream inputs
-takes 644.3 ps against the 520 ps budget, and some partition inputs change
-before their 30 ps (down to -37.2 ps in shift mode at FF). Hold is
-positive in every flat session.
+The figures count from each partition's mean clock arrival, and come from
+flat timing of the release run's layouts (the plan, section Timing
+budgets). In mode ``shift`` the scan inputs get 6,000 ps, because the
+chains cross through the top's lockup latches, which open at the falling
+edge; ``scan_en`` 4,500 ps into a bank and 2,600 ps into the migration
+partition; the streams 2,300 ps; every other port 2,000 ps.
+
+FLATSTATUS
 
 Pin order
 ---------

@@ -454,24 +454,73 @@ typical only.
   104-bit compare and the parity trees into the row register, about 20 gate
   levels.
 - Partition ports: every crossbar, insert, configuration and status port of
-  a partition is registered near its pin. The top's wire on the other side
-  gets 40% of the period, 336 ps, outside the partition. The top's own
-  crossbar registers stand beside each bank's port edge, so that wire is
-  short and the 336 ps hold about 300 ps of buffered wire.
-- Hold at partition inputs: the crossbar, insert and configuration inputs
-  come from the top's registers, so a partition takes 30 ps as their
-  earliest change after the clock (a flop's clock-to-output at FF and a
-  short wire). The top's own timing holds that minimum, and the partitions'
-  input registers need no hold buffers for it. Stream inputs keep 0 ps,
-  because they come from the top's pins through a port buffer only.
+  a partition is registered near its pin. The plan gave the top 40% of the
+  period, 336 ps, on the other side of each pin. On the placed and routed
+  top of the release run (record "Fifth pass", section Budgets) the top's
+  insert bus reached ``u_bank2`` in 451.7 ps while no bank input path took
+  more than 214.4 ps, and the response buses left the top 469.4 ps against
+  the bank's 286.7 ps. The budgets now follow that layout, with a margin
+  to either side at SS (the top's share against the budget, the
+  partition's against the rest of the period less 25 ps):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - outside (ps)
+       - measured, top / partition (ps)
+     * - bank crossbar and ``cfg_`` inputs
+       - 490
+       - 451.7 / 214.4 of 325.3
+     * - bank ``rst_n``
+       - 375
+       - 348.6 / 422.8 of 440.3
+     * - bank ``brsp_`` outputs
+       - 500
+       - 469.4 / 286.7 of 315.3
+     * - bank ``scan_out``
+       - 420
+       - 248.4 / 344.8 of 395.3
+     * - migration crossbar and ``cfg_`` inputs
+       - 500
+       - 463.0 / 217.4 of 315.3
+     * - migration ``rst_n``
+       - 320
+       - 164.5 / 463.6 of 495.3
+     * - migration ``mins_`` and ``mwalk_enable``
+       - 400
+       - 363.2 / 292.1 of 415.3
+
+- Hold at partition inputs: the top's registers deliver the earliest change
+  down to 3.9 ps before the bank's mean clock arrival and 7.2 ps before the
+  migration partition's at FF, because the top's registers are clocked a
+  little ahead of the partitions'. The banks take 15 ps and the migration
+  partition 20 ps before the mean arrival as the earliest input change,
+  and the banks hold their outputs until 15 ps after it (the top's capture
+  asked 1.9 ps over zero). Stream inputs keep 0 ps, because they come from
+  the top's pins through a port buffer only.
 - Migration partition streams: the top gives 420 ps outside its pins. The
   partition's stream inputs get 520 ps outside and its stream outputs
-  560 ps, which leaves the top 100 ps from an input pin and 140 ps to an
-  output pin. The third pass's 60 ps either way left no room for the hold
+  520 ps, which leaves the top 100 ps either way; the release run's top
+  took 451.4 ps to the outputs, where the partition took 266.4 ps of its
+  295.3 ps. The third pass's 60 ps either way left no room for the hold
   buffers that the top's FF corner needs on those paths. The partition's
   stream flags come straight from registers of their own, each driving
-  only its pin, and ``exp_ready`` has 320 ps inside the partition to reach
-  the output register's clock gate.
+  only its pin, and ``exp_ready`` has 295 ps inside the partition to reach
+  the output register's clock gate. On the stream inputs the window does
+  not close: the hold buffers that FF needs after the specification's
+  0 ps earliest change take about 2.4 times their FF delay at SS. On the
+  release run the top took up to 644.3 ps and the partition up to
+  297.8 ps of the 815.3 ps for both, and the worst flat path, from
+  ``exp_ready`` to the output register's clock gate, missed setup by
+  16.6 ps (``signoff/pending``, row ``flat-timing``).
+- Scan shift: the chains cross between partitions through the top's
+  lockup latches, which open at the falling edge, so a partition's scan
+  inputs arrive half a period after the clock: their budget is 6,000 ps of
+  the 10,000 ps period, and ``scan_en``'s 4,500 ps into a bank and
+  2,600 ps into the migration partition, after the top's buffer chain.
+  The streams get 2,300 ps (the specification's 2,000 and 300 for the
+  top), and every other port 2,000 ps.
 - Stream reset: ``stream_rst_n`` is the top's ``rst_n`` pin, unregistered,
   and clears the partition's stream flags on the first edge that samples it
   low (interface specification, section Reset), three edges before the
