@@ -28,6 +28,20 @@ if {![info exists ::env(FTM_SCAN_ENABLE_FREE)]} {
   set_false_path -setup -to [get_pins -hierarchical */SI]
 }
 
+# SCAN INPUTS IN FUNCTIONAL MODE
+# With scan_en at 0 no scan input is captured. The partitions' timing views
+# keep their scan_in setup arcs all the same, since a Liberty model has no
+# case condition, so the chains from the top's scan_in ports into u_bank0
+# were timed at the functional period: -118.0 ps at SS on the fifth pass's
+# global route, where the repair stopped on GRT-0228. The flat check is the
+# proof: it times the netlists with scan_en 0 on every scan flop's SE pin
+# and finds no path from any partition's scan inputs that ends elsewhere
+# than on a scan flop's SI (its rows "not timed, scan_en 0"). Shift mode
+# times these paths at 10 ns.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
