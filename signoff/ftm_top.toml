@@ -20,6 +20,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after placement"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank0.scan_in"]
+reason = "scan inputs, shifted only with scan_en at 1 and timed in mode shift at 10 ns; in mode func scan_en at 0 holds every scan mux on its functional input, so no register captures them and the top's SDC gives them no setup path (its section SCAN INPUTS IN FUNCTIONAL MODE)"
+
 [[allow]]
 what = "unread_input"
 names = ["req_data[206]", "req_data[207]", "req_data[208]", "req_data[209]", "req_data[210]", "req_data[211]", "req_data[212]", "req_data[213]", "req_data[214]", "req_data[215]", "req_data[216]", "req_data[217]", "req_data[218]", "req_data[219]", "req_data[220]", "req_data[221]", "req_data[222]", "req_data[223]"]
