@@ -278,6 +278,59 @@ takes 644.3 ps against the 520 ps budget, and some partition inputs change
 before their 30 ps (down to -37.2 ps in shift mode at FF). Hold is
 positive in every flat session.
 
+From commit 2364215 (record "Sixth pass") the partitions are closed on
+budgets derived from the release run's routed top, with a margin on
+either side; the hand-off of release 1.0 keeps the figures above. Each
+counts from the partition's mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports, from 2364215
+     - outside, max (ps)
+     - outside, min (ps)
+   * - ``ftm_bank``, crossbar, insert, ``cfg_*`` and ``scan_in`` inputs
+     - 490
+     - -15
+   * - ``ftm_bank``, ``rst_n``
+     - 375
+     - -15
+   * - ``ftm_bank``, ``brsp_*`` outputs
+     - 500
+     - -15 (held until 15 ps after the clock)
+   * - ``ftm_bank``, ``scan_out``
+     - 420
+     - -15
+   * - ``ftm_migrate``, crossbar, insert and ``cfg_*`` inputs
+     - 500
+     - -20
+   * - ``ftm_migrate``, ``rst_n``
+     - 320
+     - -20
+   * - ``ftm_migrate``, ``mins_*``, ``mwalk_enable`` and ``scan_out``
+     - 400
+     - 0
+   * - ``ftm_migrate``, ``exp_*``, ``imp_*`` and ``stream_rst_n`` inputs
+     - 520 (the top's 420 and 100 for its own path)
+     - 0
+   * - ``ftm_migrate``, ``exp_*`` and ``imp_*`` outputs
+     - 520 (the top's 420 and 100 for its own path)
+     - 0
+
+In mode ``shift`` the scan inputs get 6,000 ps, because the chains cross
+through the top's lockup latches, which open at the falling edge;
+``scan_en`` 4,500 ps into a bank and 2,600 ps into the migration
+partition; the streams 2,300 ps; every other port 2,000 ps (the plan,
+section Timing budgets). In mode ``func`` the top's scan inputs have no
+setup path, since ``scan_en`` at 0 keeps every scan flop on its
+functional input. With these budgets every level passed sign-off, and
+flat timing disagrees in 2 port groups at SS in mode ``func`` and 1 in
+each other session, all at the migration partition: the stream inputs'
+earliest change comes 26 to 30 ps before the partition's 0 ps and the
+top's path takes 575.2 ps at SS against 520, and the ``cfg`` and ``mrsp``
+inputs take 316.1 ps of the partition's 315.3. Setup and hold slack are
+positive in every flat session.
+
 Pin order
 ---------
 

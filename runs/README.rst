@@ -384,6 +384,33 @@ DRC count is the detailed router's.
      - not read
      - not run
      - not reached
+   * - sixth pass, make signoff of 2364215 (record "Sixth pass")
+     - ``ftm_bank``
+     - routed, ECO, SIGNOFF PASS
+     - +5.7 (sign-off, SS)
+     - 0.0
+     - +6.0 (sign-off, FF)
+     - not read
+     - 0
+     - 22,900 (55.6%)
+   * - sixth pass (record "Sixth pass")
+     - ``ftm_migrate``
+     - routed, ECO, SIGNOFF PASS
+     - +10.5 (sign-off, SS)
+     - 0.0
+     - +10.1 (sign-off, FF)
+     - not read
+     - 0
+     - 9,564 (59.1%)
+   * - sixth pass (record "Sixth pass")
+     - ``ftm_top``
+     - routed, ECO, SIGNOFF PASS
+     - 0.0 (sign-off, SS)
+     - 0.0
+     - +14.2 (sign-off, FF)
+     - not read
+     - 0
+     - 158,873 (66.0%)
 
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
@@ -400,4 +427,5 @@ The second pass has its own record, "Second pass", the third pass its
 own, "Third pass", the fourth pass its own, "Fourth pass", and the run
 that decided sign-off and release 1.0 its own, "Release run". The
 rebuild on budgets derived from the release run's top, which stopped in
-the top's global route, has its own, "Fifth pass".
+the top's global route, has its own, "Fifth pass", and the rebuild on
+those budgets that passed sign-off at every level its own, "Sixth pass".

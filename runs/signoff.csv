@@ -2,45 +2,45 @@ name,figure,value
 ftm_bank,bench_export_cycles_per_entry,1.0125
 ftm_bank,bench_flow_ops_per_cycle,1
 ftm_bank,bench_lookup_latency_max,10
-ftm_bank,cell_area_um2,3733.79
+ftm_bank,cell_area_um2,3773.32
 ftm_bank,core_area_um2,22193.8
 ftm_bank,die_area_um2,22900.1
 ftm_bank,excepted_endpoints,0
 ftm_bank,exceptions,1
-ftm_bank,hold_slack_ns,0.007889
+ftm_bank,hold_slack_ns,0.00598
 ftm_bank,period_ns,0.8403
-ftm_bank,power_mw,68.7737
-ftm_bank,setup_slack_ns,0.012806
+ftm_bank,power_mw,68.7883
+ftm_bank,setup_slack_ns,0.005705
 ftm_bank,synth_cells,19962
 ftm_bank,timed_endpoints,21374
-ftm_bank,wire_length_um,329032
+ftm_bank,wire_length_um,331562
 ftm_migrate,bench_export_cycles_per_entry,1.0125
 ftm_migrate,bench_flow_ops_per_cycle,1
 ftm_migrate,bench_lookup_latency_max,10
-ftm_migrate,cell_area_um2,2203.8
+ftm_migrate,cell_area_um2,2248.13
 ftm_migrate,core_area_um2,9122.94
 ftm_migrate,die_area_um2,9564.19
 ftm_migrate,excepted_endpoints,0
 ftm_migrate,exceptions,1
-ftm_migrate,hold_slack_ns,0.006155
+ftm_migrate,hold_slack_ns,0.010141
 ftm_migrate,period_ns,0.8403
-ftm_migrate,power_mw,19.0228
-ftm_migrate,setup_slack_ns,0.002439
+ftm_migrate,power_mw,19.0613
+ftm_migrate,setup_slack_ns,0.010538
 ftm_migrate,synth_cells,10646
 ftm_migrate,timed_endpoints,14974
-ftm_migrate,wire_length_um,169312
+ftm_migrate,wire_length_um,172356
 ftm_top,bench_export_cycles_per_entry,1.0125
 ftm_top,bench_flow_ops_per_cycle,1
 ftm_top,bench_lookup_latency_max,10
-ftm_top,cell_area_um2,2279.9
+ftm_top,cell_area_um2,2279.44
 ftm_top,core_area_um2,157064
 ftm_top,die_area_um2,158873
-ftm_top,excepted_endpoints,0
-ftm_top,exceptions,1
-ftm_top,hold_slack_ns,0.010646
+ftm_top,excepted_endpoints,8
+ftm_top,exceptions,2
+ftm_top,hold_slack_ns,0.014222
 ftm_top,period_ns,0.8403
-ftm_top,power_mw,305.452
+ftm_top,power_mw,305.556
 ftm_top,setup_slack_ns,0
 ftm_top,synth_cells,10165
-ftm_top,timed_endpoints,14622
-ftm_top,wire_length_um,441639
+ftm_top,timed_endpoints,14614
+ftm_top,wire_length_um,441573
