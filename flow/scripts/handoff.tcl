@@ -47,4 +47,6 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   set_propagated_clock [all_clocks]
   puts "Mean clock arrival at the registers: [mean_clock_arrival clk] ps"
   write_timing_model -library_name ${level}_$corner -cell_name $level $out/$level/${level}_$corner.lib
+  source $root/flow/scripts/input_slew_limit.tcl
+  limit_input_slew $out/$level/${level}_$corner.lib $input_slew_limit
 }

@@ -37,6 +37,8 @@ set file [open $views/${level}_$corner.latency w]
 puts $file $latency
 close $file
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+source $root/flow/scripts/input_slew_limit.tcl
+limit_input_slew $views/${level}_$corner.lib $input_slew_limit
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   write_verilog $views/$level.v
