@@ -38,8 +38,16 @@ if {![info exists ::env(FTM_SCAN_ENABLE_FREE)]} {
 # and finds no path from any partition's scan inputs that ends elsewhere
 # than on a scan flop's SI (its rows "not timed, scan_en 0"). Shift mode
 # times these paths at 10 ns.
+#
+# The same holds for the chains' hops between partitions, from the top's
+# lockup latches into the partitions' scan inputs: the seventh pass's top
+# timed the hop into u_migrate at the functional period and read -39.6 ps
+# at SS after its ECO, behind a slew buffer on that net. The flat check's
+# rows "not timed, scan_en 0" cover every partition's scan inputs, these
+# hops included.
 if {$mode eq "func"} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -through [get_pins {u_bank*/scan_in[*] u_migrate/scan_in[*]}]
 }
 
 # DERATES
@@ -84,16 +92,25 @@ set_load [dict get {func 4 shift 8} $mode] $flow_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The port budgets count from the mean clock arrival over every register
+# of the design. The top's own timing sees only the top's registers, the
+# partitions' being inside their views, and their mean came 9.7 ps (SS)
+# and 6.5 ps (FF) ahead of the whole design's in flat timing (records
+# "Sixth pass" and "Seventh pass"). The implementation flow therefore takes
+# the inputs' latest arrival 10 ps later, so that its repairs do not spend
+# what flat timing lacks; sign-off times the budgets as they stand.
+set input_allowance [expr {[info exists ::env(FTM_SCAN_ENABLE_FREE)] ? 10 : 0}]
+
 # Flow port to the match-action stage
 set flow_budget [dict get {func 295 shift 2000} $mode]
-set_input_delay {*}$outside -max $flow_budget $flow_inputs
+set_input_delay {*}$outside -max [expr {$flow_budget + $input_allowance}] $flow_inputs
 set_input_delay {*}$outside -min 0 $flow_inputs
 set_output_delay {*}$outside -max $flow_budget $flow_outputs
 set_output_delay {*}$outside -min 0 $flow_outputs
 
 # Streams, reset and scan
 set budget [dict get {func 420 shift 2000} $mode]
-set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -max [expr {$budget + $input_allowance}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs

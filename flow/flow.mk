@@ -136,7 +136,7 @@ define view_rules
 .PHONY: $(1)-views
 $(1)-views: $(1)-final
 	@$(RUN) $$($(1)_DIR)/14_views $$($(1)_DIR)/views/$(2)_fast.lib \
-	  "$$($(1)_DIR)/final/final.odb $$($(1)_DIR)/final/final.gds $$($(1)_COMMON) $(SCRIPTS)/views.tcl $(SCRIPTS)/input_slew_limit.tcl" \
+	  "$$($(1)_DIR)/final/final.odb $$($(1)_DIR)/final/final.gds $$($(1)_COMMON) $(SCRIPTS)/views.tcl $(SCRIPTS)/input_slew_limit.tcl $(SCRIPTS)/view_derates.tcl" \
 	  sh -c "$$($(1)_ENV) VIEW_CORNER=slow $(ROUTE_OPENROAD) $(SCRIPTS)/views.tcl && \
 	    $$($(1)_ENV) VIEW_CORNER=typical $(ROUTE_OPENROAD) $(SCRIPTS)/views.tcl && \
 	    $$($(1)_ENV) VIEW_CORNER=fast $(ROUTE_OPENROAD) $(SCRIPTS)/views.tcl"

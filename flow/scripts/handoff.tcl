@@ -49,4 +49,6 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   write_timing_model -library_name ${level}_$corner -cell_name $level $out/$level/${level}_$corner.lib
   source $root/flow/scripts/input_slew_limit.tcl
   limit_input_slew $out/$level/${level}_$corner.lib $input_slew_limit
+  source $root/flow/scripts/view_derates.tcl
+  apply_derated_checks $out/$level/${level}_$corner.lib [derated_checks]
 }

@@ -39,6 +39,8 @@ close $file
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 source $root/flow/scripts/input_slew_limit.tcl
 limit_input_slew $views/${level}_$corner.lib $input_slew_limit
+source $root/flow/scripts/view_derates.tcl
+apply_derated_checks $views/${level}_$corner.lib [derated_checks]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   write_verilog $views/$level.v
