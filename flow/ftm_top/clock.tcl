@@ -161,9 +161,37 @@ proc partition_balance {} {
   feed $tap $port_net [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}] 100.0
   # The branches from the tap take a repeater every clock_branch_spacing
   # um (settings).
-  global clock_branch_spacing
+  #
+  # A partition in clock_trunk_fed (settings) is fed from the trunk's last
+  # repeater ahead of the tap instead. The migration partition's pin lies
+  # some 250 um back from the tap towards the clock port, and on the sixth
+  # pass's routed top its registers came 29 to 40 ps (SS) and 20 to 28 ps
+  # (FF) later than this stage's estimate, most of it on the branch's long
+  # middle hop (record "Sixth pass"). Its wire scales less from SS to FF
+  # than cells do, so the partition stood later against the top's flops at
+  # FF than at SS, where the stream inputs need it earlier at FF for hold
+  # (record "Seventh pass"). From the trunk the branch is some 170 um, and
+  # the balance below makes up the rest of its delay with buffers beside
+  # the pin.
+  global clock_branch_spacing clock_trunk_fed
+  set trunk_net [[$tap findITerm A] getNet]
+  set trunk_driver ""
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set trunk_driver [$iterm getInst]
+    }
+  }
+  if {$trunk_driver eq "" || ![string match clock_tap_repeater* [$trunk_driver getName]]} {
+    error "no trunk repeater drives the clock tap"
+  }
+  lassign [$trunk_driver getLocation] trunk_x trunk_y
   foreach {buffer pin latency} $partition_buffers {
-    feed $buffer $tap_net $tap_x $tap_y $clock_branch_spacing
+    if {[[[$pin getInst] getMaster] getName] in $clock_trunk_fed} {
+      puts "[[$pin getInst] getName] fed from the trunk at [$trunk_driver getName]"
+      feed $buffer $trunk_net $trunk_x $trunk_y $clock_branch_spacing
+    } else {
+      feed $buffer $tap_net $tap_x $tap_y $clock_branch_spacing
+    }
   }
   feed $root_buffer $tap_net $tap_x $tap_y $clock_branch_spacing
   detailed_placement

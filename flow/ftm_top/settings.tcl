@@ -42,6 +42,9 @@ set clock_balance_fast_weight 0.5
 # grew by 70 ps; global route then read -45.7 ps of setup after repair
 # (u_bank0/scan_in[5] in the lead), so the spacing stays at 100 um.
 set clock_branch_spacing 100.0
+# Partitions whose pin buffer is fed from the trunk's last repeater ahead
+# of the tap (see the top's clock steps, CLOCK TRUNK)
+set clock_trunk_fed {ftm_migrate}
 
 # PLACEMENT
 set place_density 0.55
