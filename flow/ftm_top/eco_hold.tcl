@@ -34,10 +34,14 @@ if {![info exists eco_hold_margin]} {
 # period (the kit's SDFH Liberty checks SI without a condition), so their
 # setup stays a limit on the hold buffers here.
 
-set before {}
-foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_snapshot {} {
+  set snapshot {}
+  foreach inst [[block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $snapshot
 }
+set before [cell_snapshot]
 global_route -start_incremental
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2} message]} {
   puts "Hold ECO: repair_timing stopped: $message"
@@ -85,42 +89,47 @@ proc undo_buffer {load} {
 }
 
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
-set index 0
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -scenes {slow fast} -slack_max 3 -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-  set name [get_full_name [get_property $path endpoint]]
-  if {$name ni $endpoints} {
-    lappend endpoints $name
-  }
-}
-puts "Hold ECO: [llength $endpoints] endpoints within 3 ps of zero after the repair"
-foreach name $endpoints {
-  set pin [get_pins $name]
-  set hold_before [pin_slack $pin min]
-  set best ""
-  foreach cell $delay_cells {
-    set buffer eco_hold_trial
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
-    set hold [pin_slack $pin min]
-    set setup [pin_slack $pin max]
-    undo_buffer $name
-    if {$setup < 10.0} {
-      break
-    }
-    set best [list $cell $hold $setup]
-    if {$hold >= 3.0} {
-      break
+set delay_index 0
+proc delay_endpoints {limit label} {
+  global delay_cells delay_index
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes {slow fast} -slack_max $limit -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {$name ni $endpoints} {
+      lappend endpoints $name
     }
   }
-  if {$best eq ""} {
-    puts [format "Hold ECO: %s left at %.1f ps, no delay cell keeps 10 ps of setup" $name $hold_before]
-    continue
+  puts "Hold ECO: [llength $endpoints] endpoints within $limit ps of zero $label"
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set hold_before [pin_slack $pin min]
+    set best ""
+    foreach cell $delay_cells {
+      set buffer eco_hold_trial
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
+      set hold [pin_slack $pin min]
+      set setup [pin_slack $pin max]
+      undo_buffer $name
+      if {$setup < 10.0} {
+        break
+      }
+      set best [list $cell $hold $setup]
+      if {$hold >= 3.0} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Hold ECO: %s left at %.1f ps, no delay cell keeps 10 ps of setup" $name $hold_before]
+      continue
+    }
+    lassign $best cell hold setup
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_delay_$delay_index -net_name eco_hold_delay_${delay_index}_net
+    incr delay_index
+    puts [format "Hold ECO: %s gets %s (%s), hold %.1f to %.1f ps, setup %.1f ps" $name $cell [[pin_driver $name] getName] $hold_before $hold $setup]
   }
-  lassign $best cell hold setup
-  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_delay_$index -net_name eco_hold_delay_${index}_net
-  incr index
-  puts [format "Hold ECO: %s gets %s (%s), hold %.1f to %.1f ps, setup %.1f ps" $name $cell [[pin_driver $name] getName] $hold_before $hold $setup]
+  return [llength $endpoints]
 }
+delay_endpoints 3 "after the repair"
 
 # SLEW
 # The routed top's slews at SS exceed the 320 ps limit on some 35 pins of
@@ -208,54 +217,73 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# Unchanged cells are locked where they stand, so that only new cells move.
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# ROUTING THE CHANGES
+proc route_changes {before} {
+  global build platform
+  # Unchanged cells are locked where they stand, so that only new cells move.
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
 
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again; the rest of the routing stays.
-set changed {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
+  # Every net on a new, resized or moved cell loses its wires and is routed
+  # again; the rest of the routing stays.
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
       }
     }
   }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Hold ECO: [expr {[llength [[block] getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/12_eco_hold_congestion.rpt
+  global_connect
+  detailed_route -output_drc $build/12_eco_hold_drc.rpt -verbose 1
+  save_stage 12_eco
+
+  # The saved database is timed afresh on its own extraction.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/12_eco_hold.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/12_eco_hold.spef
   }
 }
-puts "Hold ECO: [expr {[llength [[block] getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/12_eco_hold_congestion.rpt
-global_connect
-detailed_route -output_drc $build/12_eco_hold_drc.rpt -verbose 1
-save_stage 12_eco
-
-# The saved database is timed afresh on its own extraction.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/12_eco_hold.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/12_eco_hold.spef
-}
+route_changes $before
 report_corners "Timing after the hold ECO"
+
+# SECOND ROUND
+# Routing the changed nets moves other holds by a few ps: on the seventh
+# pass's top the round above ended with u_reset.pin_reset_n at -0.6 ps of
+# hold at SS. Each endpoint then below zero at either corner, on the saved
+# database's own extraction, gets a delay cell in the same way, and the
+# round's nets are routed again.
+if {[llength [find_timing_paths -path_delay min -scenes {slow fast} -slack_max 0 -group_path_count 1]]} {
+  set before [cell_snapshot]
+  global_route -start_incremental
+  delay_endpoints 0 "after routing"
+  route_changes $before
+  report_corners "Timing after the second hold ECO"
+}
 report_check_types -max_slew -max_capacitance -violators
 
 # LAST SLEW SWAPS
