@@ -316,3 +316,63 @@ what changed and the run that covers it; the results are in record
      - The hold ECO ends with the SLVT slew swap on its own extraction, and
        the swaps are made on the saved database.
      - top sign-off
+
+Findings of the seventh pass
+----------------------------
+
+The sixth pass's flat timing reports, the views and the top's clock were
+read for the causes of the disagreement left at ``u_migrate`` (record
+"Seventh pass"). These rows were found by those probes, not by a
+reviewer's pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - ``write_timing_model`` leaves the SDC's derates out of the views'
+       setup and hold arcs (the migration partition's view is identical
+       with and without them), so the top's own timing saw each partition
+       input's window wider than sign-off and flat timing do:
+       ``exp_ready`` +8.6 ps of setup on the views against -24.0 ps flat.
+     - The view stage takes each arc again from its own timer with the
+       derates on (worst path's data delay, capture clock delay, setup or
+       hold time); the arcs widened by up to 29.2 ps at SS.
+     - flat timing, top sign-off (record "Seventh pass")
+   * - V2
+     - medium
+     - The views carry no transition limit on their inputs, so the top
+       reached ``u_migrate``'s ``cfg_`` pins through x1 cells at up to
+       242 ps, and the partition's side of those paths exceeded its share
+       in flat timing (316.1 of 315.3 ps).
+     - Every view input but the clock carries a 90 ps limit; the ``cfg``
+       and ``mrsp`` group agrees (289.4 of 315.3 ps).
+     - flat timing
+   * - V3
+     - high
+     - The stream inputs' earliest change reaches ``u_migrate`` 21 to 35
+       ps before its 0 ps budget, and the top's path into them takes up to
+       568.8 ps at SS against 520. Moving the partition's clock earlier
+       alone would fail the ``mins_`` and ``mwalk_`` outputs' 0 ps hold
+       budget instead.
+     - Open (signoff/pending, ``flat-timing``): the partition's output
+       hold budget and its clock offset change together, with the
+       partition rebuilt.
+     - flat timing
+   * - V4
+     - medium
+     - The top's clock stage estimates ``u_migrate``'s registers 29 to 40
+       ps (SS) earlier than the routed layout gives, on one repeater net
+       of its branch whose second end was legalized out of ``u_bank1``
+       into the channel below it. Feeding the branch from the trunk did
+       not change that (+14.7 / +29.1 ps routed against -14.1 / +8.5 ps
+       estimated).
+     - Open: place the branch along the column and channel that its
+       route takes.
+     - ``flow/ftm_top/clock_arrivals.tcl``

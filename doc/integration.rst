@@ -237,6 +237,11 @@ The neighbours must meet these figures:
   change right after the clock edge, so the neighbour's own path must cover
   its hold time.
 - Every pin is held to 320 ps of transition, the kit's limit.
+- From the seventh pass on (record "Seventh pass"), the Liberty views of
+  every level, the top's included, carry a 90 ps transition limit on each
+  input pin but ``clk``, and their setup and hold arcs include the SDC's
+  5% derates, which ``write_timing_model`` leaves out. Release 1.0's views
+  have neither.
 
 ``rst_n`` is a synchronous input timed like the streams, so the chip must
 drive it from ``clk``. It must be held low for at least 4 cycles

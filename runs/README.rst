@@ -411,6 +411,42 @@ DRC count is the detailed router's.
      - not read
      - 0
      - 158,873 (66.0%)
+   * - seventh pass, views with an input slew limit, bb057e0 (record "Seventh pass")
+     - ``ftm_top``
+     - routed, ECO; stopped in sign-off
+     - -39.57 (ECO, SS, scan hop into ``u_migrate``)
+     - -39.57
+     - +0.83 (before the hold ECO, FF)
+     - 0
+     - not read
+     - not read
+   * - seventh pass, derated views, 5a19a96 (record "Seventh pass")
+     - ``ftm_top``
+     - routed; stopped in the ECO
+     - 0.00 (ECO, SS)
+     - not read
+     - -40.57 (before the hold ECO, FF)
+     - not read
+     - 0 (route)
+     - not read
+   * - seventh pass, ``u_migrate`` fed from the trunk, 541b049 (record "Seventh pass")
+     - ``ftm_top``
+     - routed, ECO; stopped for the next change
+     - 0.00 (ECO, SS)
+     - 0.00
+     - -0.57 (after the hold ECO, SS)
+     - not read
+     - 0 (route)
+     - not read
+   * - seventh pass, make signoff of a1e8087 (record "Seventh pass")
+     - ``ftm_top``
+     - routed, ECO, SIGNOFF PASS
+     - 0.0 (sign-off, SS)
+     - 0.0
+     - +8.4 (sign-off, FF)
+     - not read
+     - 0
+     - 158,873 (66.0%)
 
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
@@ -429,3 +465,6 @@ that decided sign-off and release 1.0 its own, "Release run". The
 rebuild on budgets derived from the release run's top, which stopped in
 the top's global route, has its own, "Fifth pass", and the rebuild on
 those budgets that passed sign-off at every level its own, "Sixth pass".
+The rebuilds of the top on changed views and clock feed, and the ``make
+signoff`` that passed every level on them, have their own, "Seventh
+pass"; the partitions' layouts in that run are the sixth pass's.

@@ -32,15 +32,15 @@ ftm_migrate,wire_length_um,172356
 ftm_top,bench_export_cycles_per_entry,1.0125
 ftm_top,bench_flow_ops_per_cycle,1
 ftm_top,bench_lookup_latency_max,10
-ftm_top,cell_area_um2,2279.44
+ftm_top,cell_area_um2,2333.98
 ftm_top,core_area_um2,157064
 ftm_top,die_area_um2,158873
-ftm_top,excepted_endpoints,8
-ftm_top,exceptions,2
-ftm_top,hold_slack_ns,0.014222
+ftm_top,excepted_endpoints,48
+ftm_top,exceptions,3
+ftm_top,hold_slack_ns,0.008396
 ftm_top,period_ns,0.8403
-ftm_top,power_mw,305.556
+ftm_top,power_mw,305.597
 ftm_top,setup_slack_ns,0
 ftm_top,synth_cells,10165
-ftm_top,timed_endpoints,14614
-ftm_top,wire_length_um,441573
+ftm_top,timed_endpoints,14582
+ftm_top,wire_length_um,442377
