@@ -78,6 +78,8 @@ outputs are launched on the rising edge of ``clk``.
      - scan chains
 
 A transfer takes place on a rising edge where valid and ready are both high.
+``exp_valid``, ``exp_last`` and ``exp_data`` hold until the record is taken,
+except that a reset closes the port.
 ``req_ready`` and ``imp_ready`` do not depend combinationally on any input.
 
 Pin order
@@ -240,14 +242,23 @@ Parity is even. Bit ``p`` of the key word's parity covers key word bits
 word bits ``7p + 6`` to ``7p``. An entry is valid when its state is not NONE.
 A cleared entry is all zeros, which has good parity.
 
+Only LOOKUP reports parity. An import compares keys and chooses its way
+whatever the parity of the words it reads, so it overwrites the way of a
+matching key or takes a way that is not valid. A walk exports the words as
+read, without a mark. The scrub skips a way whose key word has bad parity. A
+scrub write keeps the key word as read apart from the stamp and parity bit 7
+(over state bits 107:105 and the stamp), which it forms afresh, and does not
+write the action word. A word with bad parity is therefore rewritten only by
+a WRITEBACK or an import that writes that word, or by a clear.
+
 Age
 ---
 
 The time base ``now`` is a 12-bit count that advances by one every ``TICK``
 cycles and wraps. Every write of a key word by a WRITEBACK stamps it with
-``now``. The age of an entry is ``(now - stamp) mod 4096``. The time base is
-read a few cycles after a request is accepted, so a stamp or an age can
-differ by one tick from the value of ``now`` at the acceptance edge.
+``now``. The age of an entry is ``(now - stamp) mod 4096``. A WRITEBACK
+accepted on edge ``n`` is stamped, and a LOOKUP accepted on edge ``n`` is
+aged, with ``now`` as it stands after edge ``n + 3``.
 
 To avoid an idle entry wrapping round to look young, each bank scrubs its
 rows in free slots:
@@ -337,12 +348,16 @@ Registers are written by CONFIG and cannot be read.
      - ``AGE_THRESHOLD``
      - 11:0
      - 2048
-     - walk filter, values above 2,048 act as 2,048
+     - walk filter, values above 2,048 act as 2,048. A write during a walk
+       applies to every entry that the walk reads after it, and can apply to
+       entries read before it.
    * - 6
      - ``TICK``
      - 15:0
      - 1190
-     - cycles per age tick, 0 acts as 1
+     - cycles per age tick, 0 acts as 1. A write restarts the period, so
+       ``now`` next advances on edge ``n + 1 + TICK`` for a CONFIG accepted
+       on edge ``n``.
    * - 7
      - ``WALK_START``
      - 0
@@ -355,10 +370,15 @@ Registers are written by CONFIG and cannot be read.
      - while bit 0 is set, key words are written with parity bit 0 inverted,
        bit 1 does the same for action words
 
+A register write applies to every request accepted after the CONFIG. An
+insert or scrub write takes ``ERROR_INJECT`` as it stands when it reaches the
+macros.
+
 A write to registers 0 to 4 or 7 is answered BUSY, and has no effect, while
 a walk runs. A walk runs from the cycle after its WALK_START is accepted
-until its end-of-walk record has been taken by the export stream. Registers
-9 to 15 answer ERROR.
+until its end-of-walk record has been taken by the export stream. A write
+accepted on the edge that takes the end-of-walk record is still answered
+BUSY. Registers 9 to 15 answer ERROR.
 
 Table clear
 -----------
@@ -368,16 +388,18 @@ cycles, and also empties the row caches, the pending writes, the re-export
 flags and the walk state, and drops every import in progress, which is
 returned on the export stream as rejected. ``req_ready`` is low from the
 cycle after the clearing CONFIG is accepted until the clear has finished.
-``imp_ready`` is low from at most 16 cycles after that acceptance until at
-most 320 cycles after it. An import record that the insert engine takes
+``imp_ready`` is low from at most 16 cycles after that acceptance until the
+clear has finished, and high again at most 320 cycles after it unless the
+staging buffer is full. An import record that the insert engine takes
 between the CONFIG's acceptance and the start of the clear counts as in
-progress and is returned as rejected. Records still waiting in the import
-staging buffer when the clear starts are hashed with the new key and mask
-after it. A clear also ends the passed state of every row, so after a clear
-no row is flagged until a full walk has passed it, and only a full walk
-exports the new table. Operations accepted before the CONFIG complete against
-the old table. A clear takes at most 300 cycles from the CONFIG's acceptance
-to ``req_ready`` rising.
+progress and is returned as rejected. A record returned by a clear can carry
+the bank and row of its bucket under either the old or the new hash key and
+mask. Records still waiting in the import staging buffer when the clear
+starts are hashed with the new key and mask after it. A clear also ends the
+passed state of every row, so after a clear no row is flagged until a full
+walk has passed it, and only a full walk exports the new table. Operations
+accepted before the CONFIG complete against the old table. A clear takes at
+most 300 cycles from the CONFIG's acceptance to ``req_ready`` rising.
 
 Reset
 -----
@@ -403,9 +425,10 @@ follows them.
 The reset returns every register to its reset value, ends a walk without an
 end-of-walk record, and drops all records in the staging buffers and all
 operations in flight, whose responses never appear. The clear after a reset
-takes at most 300 cycles from ``rst_n`` rising to ``req_ready`` rising. A
-request offered in the first cycle with ``req_ready`` high is accepted and
-answered normally.
+takes at most 300 cycles from ``rst_n`` rising to ``req_ready`` rising.
+``imp_ready`` rises at most 320 cycles after ``rst_n`` rises. A request
+offered in the first cycle with ``req_ready`` high is accepted and answered
+normally.
 
 Walk and export
 ---------------
@@ -450,10 +473,12 @@ response bus for its walk buffer. In both cases the walk waits for that bank
 and the flow port is never slowed for it. This is a stated limit of the
 design.
 
-A full walk is a complete copy of the table. An entry that was closed before
-the main pass reached its row is simply absent from the walk, so the host
-replaces its copy of the slice with each full walk, and applies a walk of
-flagged rows only to the copy it already has, by bank, row and way.
+A full walk is a complete copy of the entries that pass the age filter. An
+entry older than 2,048 ticks fails even a threshold of 2,048, apart from the
+rest of the tick in which the scrub rewrites its stamp. An entry that was
+closed before the main pass reached its row is simply absent from the walk,
+so the host replaces its copy of the slice with each full walk, and applies a
+walk of flagged rows only to the copy it already has, by bank, row and way.
 
 Record format
 -------------
@@ -501,7 +526,8 @@ its sequence number. A returned import record keeps bits 175:0 and 255:193 of
 the import record as received, carries the bank and row of the bucket it was
 hashed to, way 0, and ``reject`` set, with bits 189, 191 and 192 clear. On
 import, bits 255:176 are ignored. A re-export record of a way that is not
-valid carries that way's words as read (state NONE).
+valid carries that way's words as read (state NONE), and its age field is
+free.
 
 Import
 ------
@@ -516,6 +542,9 @@ inserted into its bucket:
 - otherwise the record is returned on the export stream with ``reject`` set
   (bucket full). A record with state NONE whose key is not found is dropped
   without a write and without a reply.
+
+An insert chooses its way when it reads the bucket and writes that way, even
+if a write-back closes that way or a lower one before the write.
 
 The inserted stamp is ``now - age``. An insert counts as an update for the
 re-export flags. A record with ``imp_last`` set is followed, once it and

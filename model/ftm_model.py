@@ -349,6 +349,7 @@ class Slice:
             self.age_threshold = min(data & 0xFFF, AGE_HALF)
         elif register == REG_TICK:
             self.tick = data & 0xFFFF
+            self.tick_phase = 0
         elif register == REG_WALK_START:
             self.start_walk(bool(data & 1))
         elif register == REG_ERROR_INJECT:
