@@ -36,6 +36,12 @@ if [ "${1:-}" = cases ]; then
 fi
 
 # SESSIONS
+# Exit status: 0 when every session passes, 3 when port groups disagree in
+# a session that ran to its verdict, 4 when a session stopped with ERROR
+# and 5 when timeout ended one. A session that ends any other way counts
+# as an ERROR, and when sessions differ the highest status is given. 1 and
+# 2 are left to the shell and make, so that no other fault reads as a
+# disagreement.
 status=0
 for corner in slow fast; do
   for mode in func shift; do
@@ -43,9 +49,23 @@ for corner in slow fast; do
     start=$(date +%s)
     session $corner $mode "$log"
     code=$?
-    echo "$corner $mode: exit $code after $(( $(date +%s) - start )) s, report $FLAT_OUT/${corner}_$mode.rpt"
-    if [ $code -ne 0 ]; then
-      status=1
+    verdict=$(sed -n "s/^flat timing $corner $mode: \([A-Z]*\).*/\1/p" "$log" | tail -1)
+    if [ $code -eq 124 ]; then
+      result=5
+      outcome="time-out"
+    elif [ $code -eq 0 ] && [ "$verdict" = PASS ]; then
+      result=0
+      outcome="pass"
+    elif [ $code -eq 3 ] && [ "$verdict" = FAIL ]; then
+      result=3
+      outcome="port groups disagree"
+    else
+      result=4
+      outcome="ERROR"
+    fi
+    echo "$corner $mode: exit $code after $(( $(date +%s) - start )) s, $outcome, report $FLAT_OUT/${corner}_$mode.rpt"
+    if [ $result -gt $status ]; then
+      status=$result
     fi
   done
 done
@@ -58,6 +78,13 @@ done
       grep -h '^TABLE ' "$FLAT_OUT/${corner}_$mode.log" | cut -c7-
     done
   done
+  grep -h '^DISAGREE ' "$FLAT_OUT"/slow_*.log "$FLAT_OUT"/fast_*.log
   grep -h '^ERROR \|^flat timing ' "$FLAT_OUT"/slow_*.log "$FLAT_OUT"/fast_*.log
+  case $status in
+    0) echo "flat timing: exit 0, every session passed" ;;
+    3) echo "flat timing: exit 3, port groups disagree" ;;
+    4) echo "flat timing: exit 4, a session stopped with ERROR" ;;
+    5) echo "flat timing: exit 5, a session timed out" ;;
+  esac
 } | tee "$FLAT_OUT/summary.txt"
 exit $status

@@ -29,12 +29,13 @@ proc note {line} {
 
 # A fault that leaves nothing to time stops the session at once. One that
 # leaves part of the design untimed is reported, and the session still
-# gives its table before it fails.
+# gives its table before it fails. An ERROR exits 4 and a disagreement 3,
+# so that neither is taken for a Tcl error, which makes sta exit 1.
 proc stop {reason} {
   note "ERROR $reason"
   note "flat timing $::corner $::mode: ERROR"
   close $::report
-  exit 1
+  exit 4
 }
 
 set errors {}
@@ -673,6 +674,7 @@ foreach {instance level} $partitions {
 
 # TABLE
 set disagreements 0
+set disagreeing {}
 set header [format "%-5s %-5s %-9s %-6s %-21s %5s %5s %8s %15s %15s %8s %8s  %s" \
   corner mode instance dir ports pins timed setup top/budget partition/budget hold early marks]
 note ""
@@ -724,6 +726,9 @@ foreach {key values} $groups {
   if {[llength $marks]} {
     incr disagreements
   }
+  foreach mark $marks {
+    lappend disagreeing "$corner $mode $instance $direction [join $prefixes ,] $mark"
+  }
   set line [format "%s %8.1f %7.1f/%-7s %7.1f/%-7s %8.1f %8.1f  %s" $label $setup \
     $top [format %g $budget] $partition [format %g $partition_budget] $hold $early [join $marks ,]]
   puts $report $line
@@ -732,6 +737,9 @@ foreach {key values} $groups {
 note ""
 note "All times in ps. Marks: TOP and PARTITION, a side over its share of the period;"
 note "EARLY, a hold budget not kept; SLACK, negative flat setup or hold slack."
+foreach group $disagreeing {
+  note "DISAGREE $group"
+}
 puts $report ""
 puts $report "Worst port of each group and figure"
 foreach line $worst_ports {
@@ -758,12 +766,12 @@ foreach {key pins} $crossing {
 if {[llength $errors]} {
   note "flat timing $corner $mode: ERROR, [llength $errors] faults above"
   close $report
-  exit 1
+  exit 4
 }
 if {$disagreements} {
   note "flat timing $corner $mode: FAIL, $disagreements port groups disagree"
   close $report
-  exit 1
+  exit 3
 }
 note "flat timing $corner $mode: PASS"
 close $report

@@ -17,12 +17,22 @@
 #   flat-timing            make flat-timing, both corners in both modes
 # A miss under a listed key is OPEN. A step that could not run (its build or
 # run failed first), a build, and a row with an unknown own key are FAIL.
+# Flat timing is OPEN only when port groups disagree (flat_timing.sh exit
+# 3) and its row names every DISAGREE line of the log. The row names them
+# first, up to a full stop, one mark of one group each, with its sessions:
+#   flat-timing  open groups: u_migrate input exp,imp,stream EARLY in slow func,
+#     slow shift, fast func, fast shift; u_migrate input exp,imp,stream TOP in
+#     slow func. Best figure ... (all on one line)
+# An ERROR stop (exit 4), a time-out (5) or a log without its exit line is
+# FAIL.
 #
 # TEST HOOKS (no flow, no signoff, nothing built):
 #   SIGNOFF_DRY=1            every step only logs its command and passes; the
 #                            level verdicts are read from the reports as they
 #                            stand under build/signoff/LEVEL (read-only)
 #   SIGNOFF_DRY_FAIL="A B"   in a dry run, these steps fail (names as in the logs)
+#   SIGNOFF_DRY_LOG=FILE     in a dry run, FILE's text goes into the failing
+#                            steps' logs (a saved flat timing summary, say)
 #   SIGNOFF_LOGS=DIR         log folder instead of build/signoff-run
 #   SIGNOFF_PENDING=FILE     list of open items instead of signoff/pending
 set -u
@@ -64,6 +74,7 @@ step() {
   if [ -n "$dry" ]; then
     if [[ " ${SIGNOFF_DRY_FAIL:-} " == *" $name "* ]]; then
       echo "dry run: $name fails (SIGNOFF_DRY_FAIL)"
+      [ -z "${SIGNOFF_DRY_LOG:-}" ] || cat "$SIGNOFF_DRY_LOG"
       code=1
     else
       echo "dry run: $*"
@@ -284,6 +295,20 @@ declare -A patterns=(
   [targets-ir-split]='^FAIL|^IR SPLIT' [pin-order-ftm_top]='pin_order|^FAIL|^FLOORPLAN'
   [flat-timing]='^flat timing|^ERROR|exit [0-9]'
 )
+
+# Flat timing's disagreeing groups against those its row names, each as
+# "corner mode instance direction ports mark"
+flat_log=$log_dir/flat-timing.log
+flat_exit=$(sed -n 's/^flat timing: exit \([0-9]*\).*/\1/p' "$flat_log" 2> /dev/null | tail -1)
+flat_groups=$(sed -n 's/^DISAGREE //p' "$flat_log" 2> /dev/null | sort -u)
+flat_named=$(sed -n 's/^open groups: \([^.]*\)\..*/\1/p' <<< "${pending_rows[flat-timing]:-}" | tr ';' '\n' |
+  while read -r instance direction ports mark _ sessions; do
+    tr ',' '\n' <<< "$sessions" | while read -r corner mode; do
+      echo "$corner $mode $instance $direction $ports $mark"
+    done
+  done)
+flat_unnamed=$(grep -vxF -f <(echo "$flat_named") <<< "$flat_groups" | paste -sd';' | sed 's/;/; /g')
+
 for key in $own_keys; do
   name=$key
   code=$(status_of $name 1)
@@ -293,10 +318,14 @@ for key in $own_keys; do
     if [ -n "${pending_rows[$key]+x}" ]; then
       report FAIL "$key" "listed in $pending_file, but nothing failed: remove the row"
     fi
-  elif [ "$code" != 125 ] && [ -n "${pending_rows[$key]+x}" ]; then
+  elif [ "$code" = 125 ] || [ -z "${pending_rows[$key]+x}" ]; then
+    report FAIL "$key" "$text, see $log_dir/$name.log"
+  elif [ "$key" != flat-timing ]; then
+    report OPEN "$key" "$text; pending: ${pending_rows[$key]}"
+  elif [ "$flat_exit" = 3 ] && [ -n "$flat_groups" ] && [ -z "$flat_unnamed" ]; then
     report OPEN "$key" "$text; pending: ${pending_rows[$key]}"
   else
-    report FAIL "$key" "$text, see $log_dir/$name.log"
+    report FAIL "$key" "$text${flat_unnamed:+; not named in $pending_file: $flat_unnamed}, see $log_dir/$name.log"
   fi
 done
 
