@@ -13,6 +13,7 @@ module ftm_tb;
   localparam int RESET_CYCLES = 4;
   localparam int AGE_CAP      = 2048;
   localparam int TABLE_ENTRIES = BUCKETS * WAYS;
+  localparam int EXPORT_CYCLES = TABLE_ENTRIES * 6 / 5;   // 1.2 cycles per entry, rounded down
 
   localparam bit [1:0] OP_LOOKUP    = 2'd0;
   localparam bit [1:0] OP_WRITEBACK = 2'd1;
@@ -240,6 +241,7 @@ module ftm_tb;
   int         flow_close_percent;
   int         flow_idle_percent;
   bit [103:0] flow_keys [$];
+  bit [103:0] bucket_keys [BUCKETS][$];
   int         flow_next;
   bit         flow_parity;
 
@@ -409,6 +411,24 @@ module ftm_tb;
     end
     fail($sformatf("no key found for bank %0d apart from %0d rows", bank, taken_rows.size()));
     return key;
+  endfunction
+
+  // Sorts random keys by bucket until each bucket of one bank, or of all banks for bank -1, holds count keys.
+  function automatic void collect_keys(int count, int bank);
+    bit [103:0] key;
+    int         bucket;
+    int         missing;
+    for (int b = 0; b < BUCKETS; b++) bucket_keys[b].delete();
+    missing = count * ((bank < 0) ? BUCKETS : BUCKETS / 4);
+    for (int attempt = 0; attempt < 1000000 && missing > 0; attempt++) begin
+      key = random_key();
+      bucket = int'(bucket_of(key));
+      if (bank >= 0 && bucket % 4 != bank) continue;
+      if (bucket_keys[bucket].size() >= count) continue;
+      bucket_keys[bucket].push_back(key);
+      missing--;
+    end
+    if (missing > 0) fail($sformatf("%0d keys still missing for %0d per bucket", missing, count));
   endfunction
 
   function automatic int free_ways(int bucket);
@@ -1596,6 +1616,19 @@ module ftm_tb;
     end
   endtask
 
+  // The end-of-walk record of a full walk with exp_ready high leaves within 1.2 cycles per entry plus
+  // one cycle per re-export record, counted from the edge that accepted WALK_START.
+  function automatic void check_export_bound();
+    longint bound;
+    bound = EXPORT_CYCLES + last_walk_reexported;
+    $display("export bound: end-of-walk record %0d cycles after WALK_START, %0d re-export records, bound %0d",
+             walk_cycles, last_walk_reexported, bound);
+    if (walk_ops != walk_cycles) fail($sformatf("flow port took %0d ops in the %0d cycles of the walk", walk_ops,
+                                                walk_cycles));
+    if (walk_cycles > bound) fail($sformatf("end-of-walk record %0d cycles after WALK_START, bound %0d", walk_cycles,
+                                            bound));
+  endfunction
+
   // Looks up a key and waits for its answer, so that a write-back may follow.
   task automatic lookup_now(bit [103:0] key);
     send(make_lookup(key));
@@ -2284,6 +2317,115 @@ module ftm_tb;
     if (last_walk_main == 0) fail("full walk after a clear sent no records");
   endtask
 
+  // Every row of one bank holds one entry and gets a write-back in every 1,024 cycles of the walk,
+  // so the whole bank is re-exported while the other banks have nothing left to read.
+  task automatic test_export_one_bank();
+    int         bank;
+    int         turn;
+    int         writebacks;
+    bit [103:0] row_keys [256];
+    bit [103:0] other_keys [4][$];
+    bit [103:0] key;
+    if (!$value$plusargs("bank=%d", bank)) bank = 0;
+    reset_dut(4);
+
+    // One entry in every row of the bank
+    collect_keys(1, bank);
+    for (int row = 0; row < 256; row++) begin
+      row_keys[row] = bucket_keys[4 * row + bank][0];
+      queue_import(make_record(row_keys[row], 4'(1 + random_below(15)), 12'(random_below(60)), random_action()),
+                   row == 255);
+    end
+    wait_imports(6000);
+    for (int row = 0; row < 256; row++) begin
+      if (way_of(row_keys[row]) != 0) fail($sformatf("row %0d of bank %0d: entry not in way 0", row, bank));
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (b != bank) for (int i = 0; i < 32; i++) other_keys[b].push_back(key_for_bank(b, -1));
+    end
+
+    // Hits that allow the write-backs
+    for (int row = 0; row < 256; row++) send(make_lookup(row_keys[row]));
+    idle(LATENCY + 2);
+
+    // One request per edge, the banks in turn
+    begin_walk(0);
+    turn = 0;
+    writebacks = 0;
+    while (walk_active) begin
+      if (turn % 4 == bank) begin
+        key = row_keys[writebacks % 256];
+        send(make_writeback(key, 0, next_state(key), 0, random_action()));
+        writebacks++;
+      end else begin
+        send(make_lookup(other_keys[turn % 4][(turn / 4) % 32]));
+      end
+      turn++;
+      if (cycle - walk_start > 9000) begin
+        fail("walk not finished after 9000 cycles");
+        finish_run();
+      end
+    end
+    check_export_bound();
+    if (last_walk_reexported == 0) fail("write-backs during the walk flagged no row");
+    idle(LATENCY + 2);
+  endtask
+
+  // One bank takes a share of the operations as lookups of rows outside its row cache, and the other
+  // banks share the rest evenly. Nothing is updated, so nothing is re-exported.
+  task automatic test_export_hot_bank();
+    int         bank;
+    int         share;
+    int         credit;
+    int         hot;
+    int         cold;
+    int         other;
+    int         row;
+    bit [103:0] key;
+    if (!$value$plusargs("bank=%d", bank)) bank = 0;
+    if (!$value$plusargs("hot_share=%d", share)) share = 65;
+    reset_dut(4);
+
+    // Full table
+    collect_keys(WAYS, -1);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < BUCKETS; b++) begin
+        queue_import(make_record(bucket_keys[b][w], 4'(1 + random_below(15)), 12'(random_below(60)), random_action()),
+                     b == BUCKETS - 1 && w == WAYS - 1);
+      end
+    end
+    wait_imports(40000);
+    $display("table filled: %0d imports, %0d returned", imports_accepted, imports_rejected);
+
+    // Hot lookups cycle over four rows, more than the row cache holds
+    begin_walk(0);
+    credit = 0;
+    hot = 0;
+    cold = 0;
+    while (walk_active) begin
+      credit += share;
+      if (credit >= 100) begin
+        credit -= 100;
+        row = 64 * (hot % 4) + 7;
+        key = bucket_keys[4 * row + bank][(hot / 4) % WAYS];
+        hot++;
+      end else begin
+        other = (bank + 1 + cold % 3) % 4;
+        row = (cold / 3) % 256;
+        key = bucket_keys[4 * row + other][(cold / 768) % WAYS];
+        cold++;
+      end
+      send(make_lookup(key));
+      if (cycle - walk_start > 9000) begin
+        fail("walk not finished after 9000 cycles");
+        finish_run();
+      end
+    end
+    $display("bank %0d took %0d of %0d lookups during the walk", bank, hot, hot + cold);
+    check_export_bound();
+    idle(LATENCY + 2);
+  endtask
+
   task automatic test_scrub();
     bit [103:0] keys [$];
     int scrub_tick;
@@ -2608,19 +2750,24 @@ module ftm_tb;
     scan_in = '0;
 
     case (test_name)
-      "workload":      test_workload();
-      "one_flow":      test_one_flow();
-      "two_flows":     test_two_flows();
-      "three_flows":   test_three_flows();
-      "import_reject": test_import_reject();
-      "backpressure":  test_backpressure();
-      "config":        test_config();
-      "reexport":      test_reexport();
-      "scrub":         test_scrub();
-      "parity":        test_parity();
-      "reset":         test_reset();
-      "cases":         test_cases();
-      default:         fail({"unknown test ", test_name});
+      "workload":        test_workload();
+      "one_flow":        test_one_flow();
+      "two_flows":       test_two_flows();
+      "three_flows":     test_three_flows();
+      "import_reject":   test_import_reject();
+      "backpressure":    test_backpressure();
+      "config":          test_config();
+      "reexport":        begin
+        test_reexport();
+        test_export_one_bank();
+      end
+      "export_one_bank": test_export_one_bank();
+      "export_hot_bank": test_export_hot_bank();
+      "scrub":           test_scrub();
+      "parity":          test_parity();
+      "reset":           test_reset();
+      "cases":           test_cases();
+      default:           fail({"unknown test ", test_name});
     endcase
 
     // Nothing may be left in flight
