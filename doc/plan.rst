@@ -90,12 +90,16 @@ the use of every bank's slot and response bus in stage 4.
 - A free slot goes, in this order, to the bank's pending write (when the
   bank reports one), to an import insert read the bank has been loaded with,
   to a walker read (when the bank wants one, the migration partition allows
-  it, and the bank's walk buffer has been drained), and otherwise to the bank
-  as an idle slot, which the bank uses for its pending write or a scrub read.
+  it, and every drain of the bank's last walker read has been issued), and
+  otherwise to the bank as an idle slot, which the bank uses for its pending
+  write or a scrub read.
 - A walk drain puts one entry of a bank's walk buffer on that bank's response
   bus in stage 8. At most one drain is issued per cycle over all banks, and
   never to a bank whose response bus carries a lookup response in that
-  stage.
+  stage. The first drain of a row can be issued together with its walker
+  read, because the row reaches the walk buffer just as that drain reaches
+  it, so a bank whose slot and response bus are free feeds one entry a
+  cycle.
 
 The top keeps the row cache tags. Each bank's cache has two entries, replaced
 least recently used. A LOOKUP that misses the tags reads the macros and loads
@@ -194,7 +198,7 @@ Outputs, registered in the bank:
      - lookup response or walk entry, see below
    * - ``brsp_walk_want``
      - 1
-     - the walk cursor needs a walker read
+     - the walk cursor needs a walker read besides one at the macros
    * - ``brsp_walk_done``
      - 1
      - no walk active in the bank, or both passes done and the walk buffer
@@ -231,6 +235,16 @@ A walker read in stage 6 reads the row at the bank's walk cursor into its
 walk buffer, which the top then drains with ``WAYS`` drains. A walker read
 that arrives when the cursor needs none leaves the buffer marked empty, and
 its drains carry bit 188 clear.
+
+``brsp_walk_want`` counts a walker read from its stage 6 on: in that cycle
+it stays high only when the row after the cursor needs a read as well (the
+main pass, short of row 255, or a flagged next row in the re-export pass).
+The top registers it once more, so in stage 4 it shows every walker read
+issued up to three cycles before. Four drains take at least four cycles,
+so the next walker read, which waits for them, always sees the last one.
+After the main pass's last row, and after a row whose next row is not
+flagged, the next walker read waits until the walk request shows the
+cursor's new row.
 
 An insert read reads the row of the insert register, compares every way with
 the insert key in its own comparators, and in stage 8 either loads the
@@ -626,32 +640,62 @@ A full walk at ``WAYS`` = 4 drains 4,096 entries in its main pass and four
 for each of the ``F`` flagged rows in its re-export pass. The bound allows
 ``T = 1.2 x 4096 + 4F = 4915 + 4F`` cycles. The response crossbar delivers one
 drained entry a cycle, so the drains alone take ``4096 + 4F`` cycles, which
-leaves 819 cycles for the start, the end-of-walk detection (16 cycles in the
-migration partition) and every cycle in which no bank can drain.
+leaves 819 cycles in which the crossbar may be idle.
 
-Each bank ``b`` with ``F_b`` flagged rows needs, within ``T``:
+A bank feeds one entry a cycle while its slot and response bus are free
+(section Slot schedule). While two or more banks have entries left, the one
+flow operation of a cycle blocks at most one of them, and another can drain
+or take a walker read with its first drain. With no import in progress the
+crossbar is therefore idle only:
 
-- ``256 + F_b`` free macro slots for its walker reads, and
-- ``1024 + 4 F_b`` cycles in which its response bus carries no lookup
-  response, for its drains.
+- at the start and the end of the walk, about 24 cycles (the walk start
+  reaching the banks, the last drain's way to the export stream and the
+  16-cycle end-of-walk detection in the migration partition),
+- in the re-export pass of the bank ``b`` that finishes last, which steps
+  over its unflagged rows one a cycle and waits one cycle more at the start
+  of each run of flagged rows, at most ``256 - F_b`` cycles and one for
+  each run, and
+- while that bank alone has entries left, one cycle for each flow operation
+  that reaches it.
 
-The worst case for one bank puts every flagged row there (``F_b = F = 256``),
-so ``T`` = 5,939 and the bank needs 512 free slots (one cycle in 11.6) and
-2,048 lookup-free cycles on its bus (34% of the cycles). Without flagged
-rows it needs 256 free slots in 4,915 cycles, one in 19.2. The walk is
-therefore met when every bank leaves at least one free slot in 11 cycles and
-takes lookups in at most 65% of the cycles, and the four banks together
-leave the crossbar idle for no more than about 780 cycles. One operation per
-cycle spread evenly over the banks uses at most one slot in four and one
-response bus cycle in four in each bank, which meets both shares with wide
-margin. The workload run measured 1.0125 cycles per entry with 2,028
-re-exported entries from 507 rows.
+If the last bank has ``R <= 1024 + 4 F_b`` entries left when the others
+finish and receives a share ``q`` of the operations from then on, the last
+item comes to at most ``R q / (1 - q)`` cycles.
 
-A bank's walker reads are at least seven cycles apart (four drains and the
-refresh of the bank's registered walk request), so one bank can feed at most
-four entries in seven cycles. Two banks walking at once already exceed the
-crossbar's one entry a cycle, so the walk does not slow down while at least
-two banks still have rows to read.
+With a quarter of the operations to each bank (``q`` = 1/4) the idle
+cycles come to at most ``24 + (256 - F_b) + min(F_b, 257 - F_b) + (1024 +
+4 F_b) / 3``, which is largest at ``F_b`` = 128 with 792 cycles, within the
+819. This is the spread for which the interface specification states the
+bound. With no flagged row one bank can take up to a third of the
+operations (24 + 256 + 512 = 792 cycles). A bank that takes more than
+that, or more than a quarter with flagged rows, can hold the walk past the
+bound, and the flow port is never slowed for it.
+
+Measured with the top testbench (``export_hot_bank`` is a run of the
+testbench outside the bench's list, started by hand with its share):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycles
+     - bound
+   * - a quarter to each bank, write-backs flag all 256 rows of one bank
+       (run ``reexport``)
+     - 5,151
+     - 5,939
+   * - a third to each of three banks, no flagged row
+       (``export_hot_bank +hot_share=0``)
+     - 4,888
+     - 4,915
+   * - one bank 65% uncached lookups, the rest spread over the other three
+       (``export_hot_bank +hot_share=65``)
+     - 5,329
+     - 4,915
+
+The workload run's full walk took 6,173 cycles with 2,028 re-exported
+entries from 507 rows, 1.0120 cycles per entry once the re-exported entries'
+cycle each is taken off.
 
 RTL freeze
 ----------

@@ -172,6 +172,7 @@ module ftm_bank
   logic [ACTION_WORD_BITS-1:0]   pending_action_word;
   logic [ROW_BITS-1:0]           walk_cursor;
   logic                          walk_wanted;
+  logic                          walk_next_wanted;
   logic                          walk_reexport;
   logic                          walk_idle;
   logic                          walk_finished;
@@ -296,6 +297,7 @@ module ftm_bank
     .update_row    (write_row),
     .cursor        (walk_cursor),
     .cursor_wanted (walk_wanted),
+    .next_wanted   (walk_next_wanted),
     .reexport_pass (walk_reexport),
     .walk_idle     (walk_idle),
     .walk_finished (walk_finished)
@@ -629,12 +631,13 @@ module ftm_bank
     end
   end
 
-  // Drains still owed to the walk buffer, counted as they enter the bank.
+  // Drains still owed to the walk buffer, counted as they enter the bank. The first
+  // drain of a row can enter with its walker read.
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
       drains_owed <= '0;
     end else if (walk_slot) begin
-      drains_owed <= WAY_BITS'(WAYS);
+      drains_owed <= WAY_BITS'(WAYS) - WAY_BITS'(stage5_drain);
     end else if (stage5_drain && drains_owed != '0) begin
       drains_owed <= drains_owed - 1'b1;
     end
@@ -817,6 +820,8 @@ module ftm_bank
   end
 
   // STATUS OUTPUTS
+  // The walk request counts a walker read from the cycle it reaches the macros, so that
+  // the scheduler, two registers on, can send the next read right behind its drains.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       brsp_insert_done   <= 1'b0;
@@ -828,7 +833,7 @@ module ftm_bank
       brsp_insert_done   <= !clearing && stage7_insert;
       brsp_insert_reject <= !clearing && insert_reject;
       brsp_insert_landed <= (!clearing && insert_dropped) || (pending_write && pending_insert);
-      brsp_walk_want     <= !clearing && walk_wanted;
+      brsp_walk_want     <= !clearing && walk_wanted && (!walk_slot || walk_next_wanted);
       brsp_walk_done     <= walk_idle || (walk_finished && drains_owed == '0 && !stage6_drain && !stage7_drain);
     end
   end

@@ -12,6 +12,7 @@ module ftm_bank_walk
   input  logic [ROW_BITS-1:0] update_row,
   output logic [ROW_BITS-1:0] cursor,
   output logic                cursor_wanted,   // cursor row needs a walker read
+  output logic                next_wanted,     // so does the row after it
   output logic                reexport_pass,
   output logic                walk_idle,
   output logic                walk_finished
@@ -29,7 +30,9 @@ module ftm_bank_walk
   logic [ROWS-1:0]     flags;
   logic                flags_wipe;
   logic                cursor_flag;
+  logic                next_flag;
   logic [ROW_BITS-1:0] cursor_ahead;
+  logic [ROW_BITS-1:0] cursor_next_ahead;
   logic                read_taken;
   logic                step;
   logic                row_passed;
@@ -43,6 +46,11 @@ module ftm_bank_walk
   assign walk_idle     = phase == PHASE_IDLE;
   assign walk_finished = phase == PHASE_DONE;
   assign cursor_ahead  = cursor + 1'b1;
+  assign cursor_next_ahead = cursor + 2'd2;
+
+  // The main pass reads the next row whatever its flag. The first row of the
+  // re-export pass is left out, since the pass change waits for the flags.
+  assign next_wanted = ~&cursor & ((phase == PHASE_MAIN) | (reexport_pass & next_flag));
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
@@ -94,17 +102,21 @@ module ftm_bank_walk
     end
   end
 
-  // Flag at the cursor, formed a cycle ahead for the row the cursor moves to, so
-  // that no 256-way select sits in front of the macro address.
+  // Flags at the cursor and the row after it, formed a cycle ahead for the rows the
+  // cursor moves to, so that no 256-way select sits in front of the macro address.
   always_ff @(posedge clk) begin
     if (!rst_n || clearing || flags_wipe) begin
       cursor_flag <= 1'b0;
+      next_flag   <= 1'b0;
     end else if (walk_start) begin
       cursor_flag <= flags[0] | (flag_set & update_row == '0);
+      next_flag   <= flags[1] | (flag_set & update_row == ROW_BITS'(1));
     end else if (step) begin
-      cursor_flag <= flags[cursor_ahead] | (flag_set & update_row == cursor_ahead);
+      cursor_flag <= next_flag | (flag_set & update_row == cursor_ahead);
+      next_flag   <= flags[cursor_next_ahead] | (flag_set & update_row == cursor_next_ahead);
     end else begin
       cursor_flag <= cursor_flag | (flag_set & update_row == cursor);
+      next_flag   <= next_flag | (flag_set & update_row == cursor_ahead);
     end
   end
 

@@ -29,10 +29,6 @@ module ftm_top_scheduler
   output logic [BANKS-1:0]              insert_issued
 );
 
-  // A walker read waits this long after the last one, so that the bank's registered
-  // walk_want, taken through one more register here, already shows that read.
-  localparam logic [2:0] WALK_HOLDOFF = 3'd6;
-
   // STATUS REGISTERS
   logic [BANKS-1:0] pending;
   logic [BANKS-1:0] walk_want;
@@ -65,7 +61,6 @@ module ftm_top_scheduler
     logic                least_recent;   // entry replaced next
     logic                target;
     logic                free;
-    logic [2:0]          holdoff;
 
     assign target       = flow_valid & (flow_bank == 2'(bank));
     assign lookup[bank] = target & flow_lookup;
@@ -97,31 +92,30 @@ module ftm_top_scheduler
     assign free = (~target | bank_cached[bank]) & ~background_block & ~pending[bank];
 
     assign insert_issued[bank] = free & insert_request[bank];
+    // A walker read needs every drain of the last row sent. Four drains take at least
+    // four cycles, by which time the bank's registered walk_want, taken through one more
+    // register here, already shows the last read.
     assign walk_issued[bank]   = free & ~insert_request[bank] & walk_want[bank] & enable &
-                                 (drains_owed[bank] == 3'd0) & (holdoff == 3'd0);
+                                 (drains_owed[bank] == 3'd0);
 
     assign bank_slot[bank] = insert_issued[bank] ? SLOT_INSERT : (walk_issued[bank] ? SLOT_WALK : SLOT_IDLE);
 
     assign bank_op[bank] = !target ? BANK_OP_NONE : (flow_lookup ? BANK_OP_LOOKUP : BANK_OP_WRITEBACK);
 
-    assign drain_candidate[bank] = (drains_owed[bank] != 3'd0) & ~lookup[bank] & enable & ~background_block;
+    // The first drain can go with the walker read, since both reach the bank's stage 7
+    // in the same cycle.
+    assign drain_candidate[bank] = ((drains_owed[bank] != 3'd0) | walk_issued[bank]) & ~lookup[bank] &
+                                   enable & ~background_block;
     assign bank_drain[bank]      = drain_any & (drain_choice == 2'(bank));
 
     // A walker read leaves WAYS drains owed to its bank.
     always_ff @(posedge clk) begin
       if (!reset_n || clear_pulse) begin
         drains_owed[bank] <= 3'd0;
-        holdoff           <= 3'd0;
       end else if (walk_issued[bank]) begin
-        drains_owed[bank] <= 3'(WAYS);
-        holdoff           <= WALK_HOLDOFF;
-      end else begin
-        if (bank_drain[bank]) begin
-          drains_owed[bank] <= drains_owed[bank] - 3'd1;
-        end
-        if (holdoff != 3'd0) begin
-          holdoff <= holdoff - 3'd1;
-        end
+        drains_owed[bank] <= 3'(WAYS) - 3'(bank_drain[bank]);
+      end else if (bank_drain[bank]) begin
+        drains_owed[bank] <= drains_owed[bank] - 3'd1;
       end
     end
   end
