@@ -13,9 +13,9 @@ directed cases that the ``cases`` run replays.
 Runs
 ----
 
-All twelve runs pass, and take about 3.0 s together in Verilator (``signoff
-run signoff/ftm_top.toml --only bench`` on the bench that follows release
-1.0, whose three stronger runs are described under Mutants).
+All twelve runs pass, and take 5.3 s together in Verilator, one after
+another beside a layout run (commit 161d5ea). ``signoff run
+signoff/ftm_top.toml --only bench`` passes on the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,9 @@ run signoff/ftm_top.toml --only bench`` on the bench that follows release
        each distance from a clearing CONFIG
    * - ``reexport``
      - updates after the main pass, flagged-only walks, a closed entry sent
-       as state NONE, empty walks ending with their end-of-walk record
+       as state NONE, empty walks ending with their end-of-walk record, and
+       the export bound with all 256 rows of one bank flagged by write-backs
+       at one operation per cycle, a quarter to each bank
    * - ``scrub``
      - idle entries across a stamp wrap at short ticks
    * - ``parity``
