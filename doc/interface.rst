@@ -464,11 +464,11 @@ Export bound. With ``exp_ready`` always high, a full walk's end-of-walk record
 leaves within ``1.2 x 4096`` cycles plus one cycle for each record of the
 re-export pass, from the acceptance of its WALK_START, while the flow port
 runs one operation per cycle with a quarter of the operations to each bank
-and no import is in progress. With no flagged row, one bank can take up to a
-third of the operations. Each bank keeps the two rows it looked up last in a
+and no import is in progress. A bank without flagged rows can take up to
+40% of the operations. Each bank keeps the two rows it looked up last in a
 row cache, and a LOOKUP of a cached row leaves the bank's slot free, so
-lookups to one or two of its rows at full rate
-leave it free slots for imports, the walk and the scrub. A bank kept busy by
+lookups to one or two of its rows at full rate leave it free slots for
+imports, the walk and the scrub. A bank kept busy by
 lookups to three or more of its rows at full rate has no free slot, and a
 bank that receives a lookup in every cycle, cached or not, has no free
 response bus for its walk buffer. In both cases the walk waits for that bank

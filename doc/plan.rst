@@ -236,15 +236,20 @@ walk buffer, which the top then drains with ``WAYS`` drains. A walker read
 that arrives when the cursor needs none leaves the buffer marked empty, and
 its drains carry bit 188 clear.
 
+In the re-export pass the walk cursor moves from one flagged row straight
+to the next, so the pass takes no cycles for rows without a flag. The
+targets of that move, the first flagged row and the next flagged row above
+the cursor, are registered a cycle ahead from the flags and the flag being
+set in that cycle. A flag set in the cycle of a move, on a row that the move
+passes over, stays for the next walk.
+
 ``brsp_walk_want`` counts a walker read from its stage 6 on: in that cycle
-it stays high only when the row after the cursor needs a read as well (the
-main pass, short of row 255, or a flagged next row in the re-export pass).
-The top registers it once more, so in stage 4 it shows every walker read
-issued up to three cycles before. Four drains take at least four cycles,
-so the next walker read, which waits for them, always sees the last one.
-After the main pass's last row, and after a row whose next row is not
-flagged, the next walker read waits until the walk request shows the
-cursor's new row.
+it stays high only when another row needs a read after it (in the main
+pass any row but 255, after row 255 any flagged row, and in the re-export
+pass a flagged row above the cursor). The top registers it once more, so in stage 4 it
+shows every walker read issued four or more cycles before. A bank's next
+walker read waits until every drain of the last one has been issued, so it
+comes four cycles after the last read at the earliest and always sees it.
 
 An insert read reads the row of the insert register, compares every way with
 the insert key in its own comparators, and in stage 8 either loads the
@@ -336,8 +341,12 @@ Migration partition (``ftm_migrate``)
 The migration partition sends an insert to a bank only when that bank has no
 insert outstanding, that is, after ``mrsp_insert_landed`` or a reject for the
 previous one. ``mwalk_enable`` is dropped while the export staging buffer
-holds records or has fewer than 16 free places, which covers the entries
-already in flight from the banks.
+holds records, and while a returned import record waits for a cycle free of
+walk entries. Records go to the buffer only while the export stream is
+stalled, and otherwise pass it in a bypass register. Returned import records
+and the end-of-walk record enter the buffer only while more than 16 places
+are free, which leaves room for the walk entries already in flight from the
+banks.
 
 The top forwards ``mins_*`` to the named bank's ``breq_insert_*`` through one
 register, and keeps an insert request for that bank until it issues the
@@ -645,31 +654,34 @@ leaves 819 cycles in which the crossbar may be idle.
 A bank feeds one entry a cycle while its slot and response bus are free
 (section Slot schedule). While two or more banks have entries left, the one
 flow operation of a cycle blocks at most one of them, and another can drain
-or take a walker read with its first drain. With no import in progress the
-crossbar is therefore idle only:
+or take a walker read with its first drain. The re-export pass spends no
+cycle on rows without a flag, and a bank's walk request stays high from
+row to row. With no import in progress the crossbar is therefore idle
+only:
 
-- at the start and the end of the walk, about 24 cycles (the walk start
-  reaching the banks, the last drain's way to the export stream and the
-  16-cycle end-of-walk detection in the migration partition),
-- in the re-export pass of the bank ``b`` that finishes last, which steps
-  over its unflagged rows one a cycle and waits one cycle more at the start
-  of each run of flagged rows, at most ``256 - F_b`` cycles and one for
-  each run, and
-- while that bank alone has entries left, one cycle for each flow operation
-  that reaches it.
+- at the start and the end of the walk, 31 cycles (the walk start reaching
+  the banks, the walk request's way to the scheduler, the last drain's way
+  to the export stream and the 16-cycle end-of-walk detection in the
+  migration partition), measured on a walk with the flow port idle,
+- while the bank ``b`` that finishes last has entries left alone, one cycle
+  for each flow operation that reaches it, and
+- for each scrub write that bank makes meanwhile (an entry older than 2,048
+  ticks), up to four cycles in which its pending report holds off its
+  walker reads.
 
-If the last bank has ``R <= 1024 + 4 F_b`` entries left when the others
-finish and receives a share ``q`` of the operations from then on, the last
-item comes to at most ``R q / (1 - q)`` cycles.
+If the last bank has ``R`` entries left when the others finish
+(``R <= 1024 + 4 F_b``) and receives a share ``q`` of the operations from
+then on, the second item comes to at most ``R q / (1 - q)`` cycles. ``R``
+can reach its maximum, because the round-robin drain order can pass over a
+bank in every turn while its lookups fall on those turns.
 
-With a quarter of the operations to each bank (``q`` = 1/4) the idle
-cycles come to at most ``24 + (256 - F_b) + min(F_b, 257 - F_b) + (1024 +
-4 F_b) / 3``, which is largest at ``F_b`` = 128 with 792 cycles, within the
-819. This is the spread for which the interface specification states the
-bound. With no flagged row one bank can take up to a third of the
-operations (24 + 256 + 512 = 792 cycles). A bank that takes more than
-that, or more than a quarter with flagged rows, can hold the walk past the
-bound, and the flow port is never slowed for it.
+With a quarter of the operations to each bank (``q`` = 1/4) the idle cycles
+come to at most ``31 + (1024 + 4 F_b) / 3 <= 714``, within the 819 for any
+flags. This is the spread for which the interface specification states the
+bound. With no flagged row in it, one bank can take up to 40% of the
+operations (31 + 683 = 714 cycles). A bank that takes more, or more than a
+quarter with many flagged rows, can hold the walk past the bound, and the
+flow port is never slowed for it.
 
 Measured with the top testbench (``export_hot_bank`` is a run of the
 testbench outside the bench's list, started by hand with its share):
@@ -680,21 +692,29 @@ testbench outside the bench's list, started by hand with its share):
    * - case
      - cycles
      - bound
+   * - flow port idle, empty table (run ``reexport``)
+     - 4,127
+     - 4,915
    * - a quarter to each bank, write-backs flag all 256 rows of one bank
        (run ``reexport``)
      - 5,151
      - 5,939
-   * - a third to each of three banks, no flagged row
+   * - a third to each of three banks, no flagged row, one bank passed
+       over by the drain order until the others finish
        (``export_hot_bank +hot_share=0``)
-     - 4,888
+     - 4,639
+     - 4,915
+   * - one bank 40% uncached lookups, the rest spread over the other three
+       (``export_hot_bank +hot_share=40``)
+     - 4,203
      - 4,915
    * - one bank 65% uncached lookups, the rest spread over the other three
        (``export_hot_bank +hot_share=65``)
-     - 5,329
+     - 5,087
      - 4,915
 
-The workload run's full walk took 6,173 cycles with 2,028 re-exported
-entries from 507 rows, 1.0120 cycles per entry once the re-exported entries'
+The workload run's full walk took 6,165 cycles with 2,028 re-exported
+entries from 507 rows, 1.0100 cycles per entry once the re-exported entries'
 cycle each is taken off.
 
 RTL freeze

@@ -12,7 +12,7 @@ module ftm_bank_walk
   input  logic [ROW_BITS-1:0] update_row,
   output logic [ROW_BITS-1:0] cursor,
   output logic                cursor_wanted,   // cursor row needs a walker read
-  output logic                next_wanted,     // so does the row after it
+  output logic                next_wanted,     // a read of it leaves another to do
   output logic                reexport_pass,
   output logic                walk_idle,
   output logic                walk_finished
@@ -26,31 +26,66 @@ module ftm_bank_walk
   } phase_t;
 
   phase_t              phase;
+  phase_t              first_phase;
+  phase_t              next_phase;
   logic                passed_all;
   logic [ROWS-1:0]     flags;
+  logic [ROWS-1:0]     flags_seen;
+  logic [ROWS-1:0]     rows_above;
   logic                flags_wipe;
-  logic                cursor_flag;
-  logic                next_flag;
-  logic [ROW_BITS-1:0] cursor_ahead;
-  logic [ROW_BITS-1:0] cursor_next_ahead;
+  logic [ROW_BITS-1:0] first_flagged;
+  logic                first_any;
+  logic [ROW_BITS-1:0] next_flagged;
+  logic                next_any;
   logic                read_taken;
-  logic                step;
   logic                row_passed;
   logic                flag_set;
 
+  // Lowest set bit of 256, as a priority over 16 groups of 16.
+  function automatic logic [8:0] lowest_set(input logic [ROWS-1:0] bits);
+    logic [15:0]      group_any;
+    logic [15:0][3:0] group_low;
+    lowest_set = '0;
+    for (int group = 0; group < 16; group++) begin
+      group_any[group] = |bits[16*group +: 16];
+      group_low[group] = '0;
+      for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+        if (bits[16*group + bit_index]) group_low[group] = 4'(bit_index);
+      end
+    end
+    for (int group = 15; group >= 0; group--) begin
+      if (group_any[group]) lowest_set = {1'b1, 4'(group), group_low[group]};
+    end
+  endfunction
+
   // CURSOR
+  // The re-export pass moves the cursor from one flagged row to the next in one
+  // step. Both targets are registered a cycle ahead from the flags of that cycle,
+  // since walker reads are at least four cycles apart and the cursor stays put
+  // in between.
   assign reexport_pass = phase == PHASE_REEXPORT;
-  assign cursor_wanted = (phase == PHASE_MAIN) | (reexport_pass & cursor_flag);
+  assign cursor_wanted = (phase == PHASE_MAIN) | reexport_pass;
   assign read_taken    = walk_slot & cursor_wanted;
-  assign step          = read_taken | (reexport_pass & ~cursor_flag);
   assign walk_idle     = phase == PHASE_IDLE;
   assign walk_finished = phase == PHASE_DONE;
-  assign cursor_ahead  = cursor + 1'b1;
-  assign cursor_next_ahead = cursor + 2'd2;
+  assign next_wanted   = (phase == PHASE_MAIN) ? (~&cursor | first_any) : (reexport_pass & next_any);
 
-  // The main pass reads the next row whatever its flag. The first row of the
-  // re-export pass is left out, since the pass change waits for the flags.
-  assign next_wanted = ~&cursor & ((phase == PHASE_MAIN) | (reexport_pass & next_flag));
+  for (genvar row = 0; row < ROWS; row++) begin : g_rows
+    assign flags_seen[row] = flags[row] | (flag_set & update_row == ROW_BITS'(row));
+    assign rows_above[row] = ROW_BITS'(row) > cursor;
+  end
+
+  always_ff @(posedge clk) begin
+    {first_any, first_flagged} <= lowest_set(flags_seen);
+    {next_any, next_flagged}   <= lowest_set(flags_seen & rows_above);
+  end
+
+  always_comb begin
+    first_phase = PHASE_DONE;
+    next_phase  = PHASE_DONE;
+    if (first_any) first_phase = PHASE_REEXPORT;
+    if (next_any) next_phase = PHASE_REEXPORT;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
@@ -58,22 +93,24 @@ module ftm_bank_walk
       cursor     <= '0;
       passed_all <= 1'b0;
     end else if (walk_start) begin
-      cursor <= '0;
       if (walk_flagged) begin
-        phase <= PHASE_REEXPORT;
+        cursor <= first_flagged;
+        phase  <= first_phase;
       end else begin
+        cursor     <= '0;
         phase      <= PHASE_MAIN;
         passed_all <= 1'b0;
       end
-    end else if (step) begin
-      cursor <= cursor_ahead;
-      if (&cursor) begin
-        if (phase == PHASE_MAIN) begin
-          phase      <= PHASE_REEXPORT;
-          passed_all <= 1'b1;
-        end else begin
-          phase <= PHASE_DONE;
-        end
+    end else if (read_taken) begin
+      if (reexport_pass) begin
+        cursor <= next_flagged;
+        phase  <= next_phase;
+      end else if (&cursor) begin
+        cursor     <= first_flagged;
+        phase      <= first_phase;
+        passed_all <= 1'b1;
+      end else begin
+        cursor <= cursor + 1'b1;
       end
     end
   end
@@ -99,24 +136,6 @@ module ftm_bank_walk
       end else if (read_taken && reexport_pass && cursor == ROW_BITS'(row)) begin
         flags[row] <= 1'b0;
       end
-    end
-  end
-
-  // Flags at the cursor and the row after it, formed a cycle ahead for the rows the
-  // cursor moves to, so that no 256-way select sits in front of the macro address.
-  always_ff @(posedge clk) begin
-    if (!rst_n || clearing || flags_wipe) begin
-      cursor_flag <= 1'b0;
-      next_flag   <= 1'b0;
-    end else if (walk_start) begin
-      cursor_flag <= flags[0] | (flag_set & update_row == '0);
-      next_flag   <= flags[1] | (flag_set & update_row == ROW_BITS'(1));
-    end else if (step) begin
-      cursor_flag <= next_flag | (flag_set & update_row == cursor_ahead);
-      next_flag   <= flags[cursor_next_ahead] | (flag_set & update_row == cursor_next_ahead);
-    end else begin
-      cursor_flag <= cursor_flag | (flag_set & update_row == cursor);
-      next_flag   <= next_flag | (flag_set & update_row == cursor_ahead);
     end
   end
 
