@@ -376,3 +376,98 @@ reviewer's pass.
      - Open: place the branch along the column and channel that its
        route takes.
      - ``flow/ftm_top/clock_arrivals.tcl``
+
+Review of the walk schedule
+---------------------------
+
+The walk schedule was changed so that one bank feeds a record a cycle
+(record "Eighth pass"), and the changed plan was reviewed against the
+requirements alone, as before the first design work. The first version of
+the change moved the re-export cursor one row a cycle. W1 was found on
+that version and led to the cursor that moves from one flagged row to the
+next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - high
+     - With a quarter of the operations to each bank, the last bank holds
+       128 isolated flagged rows and 1,536 entries when the others finish.
+       Its re-export pass steps over 128 unflagged rows and waits a cycle at
+       each of 128 runs, and the operations that reach it in those cycles
+       block drains as well: 877 idle cycles against 819, a walk of 5,485
+       cycles against 5,427.
+     - The re-export cursor moves from one flagged row straight to the
+       next, with both targets registered a cycle ahead, and the walk
+       request stays high from row to row. The bound is derived again:
+       at most 714 idle cycles for any flags.
+     - ``reexport`` (empty walk 4,366 -> 4,127 cycles, export-bound case);
+       the isolated-row case itself is derived, not run
+   * - W2
+     - medium
+     - Read literally, "dropped while the export staging buffer holds
+       records or has fewer than 16 free places" stops drains after about
+       nine entries and halves the walk rate.
+     - None in the design: records enter the buffer only while the export
+       stream is stalled. The plan now says so, and names the 16 free
+       places as the limit for returned import records and the end-of-walk
+       record.
+     - ``workload`` (1.0100 cycles per entry)
+   * - W3
+     - medium
+     - The scheduler sees a walker read only four cycles after it, not
+       three. A next walker read issued together with the last row's fourth
+       drain would reload the buffer before that drain reads it.
+     - None in the design: a walker read needs the bank's count of owed
+       drains at zero, so it comes at the earliest in the cycle after the
+       fourth drain. The plan states the four cycles and that rule.
+     - ``reexport``, ``workload`` (the walk checker fails on a lost or
+       repeated way)
+   * - W4
+     - medium
+     - A clear or a walk start in the middle of a walk leaves drains owed
+       and a stale walk request.
+     - None: HASH_KEY, BUCKET_MASK and WALK_START are answered BUSY while a
+       walk runs (interface specification, section Configuration
+       registers), so only a reset meets a walk in progress, and it resets
+       the scheduler, the banks and the migration partition.
+     - ``config`` (BUSY during walks), ``reset``
+   * - W5
+     - low
+     - A scrub write's pending report reaches the scheduler two registers
+       late and holds off the bank's walker reads for about four cycles.
+     - Counted in the bound, up to four cycles for each scrub write of the
+       last bank while it drains alone.
+     - derived in the plan, section Export bound
+   * - W6
+     - low
+     - A walk request that looks at "the next row" wraps from row 255 to
+       row 0 and asks for a read that the pass does not make.
+     - None in the design: the re-export target is the next flagged row
+       above the cursor, and there is none above row 255. The plan says
+       "above the cursor".
+     - ``reexport``
+   * - W7
+     - low
+     - An insert whose flag was decided at its read, before the walker read
+       of the same row, would be missing from the walk.
+     - None: an update sets the flag in the cycle its write reaches the
+       macros (interface specification, section Walk and export).
+     - ``reexport``, ``import_reject``
+   * - W8
+     - low
+     - The plan's start and end allowance (about 24 cycles) leaves out the
+       walk request's way to the scheduler, and its measured third-to-three-
+       banks case equals the derived ceiling.
+     - The allowance is the 31 cycles measured on an idle walk. The ceiling
+       is reached because the round-robin drain order passed over one bank
+       until the others finished (4,639 cycles with the cursor that moves
+       straight to the next flagged row).
+     - ``export_hot_bank +hot_share=0``
