@@ -26,17 +26,10 @@ module ftm_bank_walk
   } phase_t;
 
   phase_t              phase;
-  phase_t              first_phase;
-  phase_t              next_phase;
+  phase_t              move_phase;
   logic                passed_all;
   logic [ROWS-1:0]     flags;
-  logic [ROWS-1:0]     flags_seen;
-  logic [ROWS-1:0]     rows_above;
   logic                flags_wipe;
-  logic [ROW_BITS-1:0] first_flagged;
-  logic                first_any;
-  logic [ROW_BITS-1:0] next_flagged;
-  logic                next_any;
   logic                read_taken;
   logic                row_passed;
   logic                flag_set;
@@ -59,33 +52,71 @@ module ftm_bank_walk
   endfunction
 
   // CURSOR
-  // The re-export pass moves the cursor from one flagged row to the next in one
-  // step. Both targets are registered a cycle ahead from the flags of that cycle,
-  // since walker reads are at least four cycles apart and the cursor stays put
-  // in between.
   assign reexport_pass = phase == PHASE_REEXPORT;
   assign cursor_wanted = (phase == PHASE_MAIN) | reexport_pass;
   assign read_taken    = walk_slot & cursor_wanted;
   assign walk_idle     = phase == PHASE_IDLE;
   assign walk_finished = phase == PHASE_DONE;
-  assign next_wanted   = (phase == PHASE_MAIN) ? (~&cursor | first_any) : (reexport_pass & next_any);
 
-  for (genvar row = 0; row < ROWS; row++) begin : g_rows
-    assign flags_seen[row] = flags[row] | (flag_set & update_row == ROW_BITS'(row));
-    assign rows_above[row] = ROW_BITS'(row) > cursor;
+  // FLAGGED ROW SEARCH
+  // The re-export pass moves the cursor from one flagged row straight to the next
+  // above it, and a pass starts at the lowest flagged row of all. The search over
+  // the flags is registered, and the flags set in that cycle and the next one are
+  // compared in beside it, so a move sees every flag set before it. The cursor
+  // stays put for at least three cycles before a move.
+  logic                search_all;
+  logic [15:0]         group_whole;
+  logic [15:0]         group_part;
+  logic [15:0]         index_above;
+  logic [ROWS-1:0]     candidates;
+  logic [ROW_BITS-1:0] found_row;
+  logic                found_any;
+  logic [ROW_BITS-1:0] last_set_row;
+  logic                last_set;
+  logic                last_in_range;
+  logic                new_in_range;
+  logic [ROW_BITS-1:0] move_row;
+  logic                move_any;
+
+  assign search_all = ~reexport_pass;
+
+  for (genvar index = 0; index < 16; index++) begin : g_search
+    assign group_whole[index] = search_all | (4'(index) > cursor[7:4]);
+    assign group_part[index]  = ~search_all & (4'(index) == cursor[7:4]);
+    assign index_above[index] = 4'(index) > cursor[3:0];
+  end
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_candidates
+    assign candidates[row] = flags[row] & (group_whole[row / 16] | (group_part[row / 16] & index_above[row % 16]));
   end
 
   always_ff @(posedge clk) begin
-    {first_any, first_flagged} <= lowest_set(flags_seen);
-    {next_any, next_flagged}   <= lowest_set(flags_seen & rows_above);
+    {found_any, found_row} <= lowest_set(candidates);
+    last_set               <= flag_set;
+    last_set_row           <= update_row;
   end
 
+  assign last_in_range = last_set & (search_all | (last_set_row > cursor));
+  assign new_in_range  = flag_set & (search_all | (update_row > cursor));
+
   always_comb begin
-    first_phase = PHASE_DONE;
-    next_phase  = PHASE_DONE;
-    if (first_any) first_phase = PHASE_REEXPORT;
-    if (next_any) next_phase = PHASE_REEXPORT;
+    move_row = found_row;
+    if (last_in_range && (!found_any || last_set_row < move_row)) begin
+      move_row = last_set_row;
+    end
+    if (new_in_range && (!(found_any || last_in_range) || update_row < move_row)) begin
+      move_row = update_row;
+    end
   end
+
+  assign move_any = found_any | last_in_range | new_in_range;
+
+  always_comb begin
+    move_phase = PHASE_DONE;
+    if (move_any) move_phase = PHASE_REEXPORT;
+  end
+
+  assign next_wanted = (phase == PHASE_MAIN) ? (~&cursor | move_any) : (reexport_pass & move_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
@@ -94,23 +125,22 @@ module ftm_bank_walk
       passed_all <= 1'b0;
     end else if (walk_start) begin
       if (walk_flagged) begin
-        cursor <= first_flagged;
-        phase  <= first_phase;
+        cursor <= move_row;
+        phase  <= move_phase;
       end else begin
         cursor     <= '0;
         phase      <= PHASE_MAIN;
         passed_all <= 1'b0;
       end
     end else if (read_taken) begin
-      if (reexport_pass) begin
-        cursor <= next_flagged;
-        phase  <= next_phase;
-      end else if (&cursor) begin
-        cursor     <= first_flagged;
-        phase      <= first_phase;
-        passed_all <= 1'b1;
+      if (reexport_pass || &cursor) begin
+        cursor <= move_row;
+        phase  <= move_phase;
       end else begin
         cursor <= cursor + 1'b1;
+      end
+      if (!reexport_pass && &cursor) begin
+        passed_all <= 1'b1;
       end
     end
   end
