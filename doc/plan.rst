@@ -237,11 +237,10 @@ that arrives when the cursor needs none leaves the buffer marked empty, and
 its drains carry bit 188 clear.
 
 In the re-export pass the walk cursor moves from one flagged row straight
-to the next, so the pass takes no cycles for rows without a flag. The
-targets of that move, the first flagged row and the next flagged row above
-the cursor, are registered a cycle ahead from the flags and the flag being
-set in that cycle. A flag set in the cycle of a move, on a row that the move
-passes over, stays for the next walk.
+to the next, and the pass starts at the lowest flagged row, so it takes no
+cycles for rows without a flag. The search for that row is registered, and
+the flags set in the search's cycle and in the cycle of the move are
+compared in beside it, so a move passes over no flagged row.
 
 ``brsp_walk_want`` counts a walker read from its stage 6 on: in that cycle
 it stays high only when another row needs a read after it (in the main
