@@ -63,7 +63,7 @@ module ftm_bank_walk
   // above it, and a pass starts at the lowest flagged row of all. The search over
   // the flags is registered, and the flags set in that cycle and the next one are
   // compared in beside it, so a move sees every flag set before it. The cursor
-  // stays put for at least three cycles before a move.
+  // stays put for at least four cycles between moves.
   logic                search_all;
   logic [15:0]         group_whole;
   logic [15:0]         group_part;
@@ -80,10 +80,14 @@ module ftm_bank_walk
 
   assign search_all = ~reexport_pass;
 
-  for (genvar index = 0; index < 16; index++) begin : g_search
-    assign group_whole[index] = search_all | (4'(index) > cursor[7:4]);
-    assign group_part[index]  = ~search_all & (4'(index) == cursor[7:4]);
-    assign index_above[index] = 4'(index) > cursor[3:0];
+  // The range masks are registered as well, to keep the cursor's fanout off the
+  // search, so the search follows a move two cycles later.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 16; index++) begin
+      group_whole[index] <= search_all | (4'(index) > cursor[7:4]);
+      group_part[index]  <= ~search_all & (4'(index) == cursor[7:4]);
+      index_above[index] <= 4'(index) > cursor[3:0];
+    end
   end
 
   for (genvar row = 0; row < ROWS; row++) begin : g_candidates
