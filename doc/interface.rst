@@ -580,6 +580,9 @@ Where requests meet
    * - walker read and an update of the same row
      - an update in a later slot than the main pass's read sets the row's
        flag, one in an earlier slot is seen by the read
+   * - WRITEBACK accepted on the edge before a WALK_START of flagged rows
+     - the row is re-exported by that walk, or its flag stays for the next
+       walk
    * - WALK_START while a walk runs
      - BUSY, no effect
    * - HASH_KEY or BUCKET_MASK while a walk runs

@@ -48,7 +48,10 @@ signoff/ftm_top.toml --only bench`` passes on the same commit.
      - updates after the main pass, flagged-only walks, a closed entry sent
        as state NONE, empty walks ending with their end-of-walk record, and
        the export bound with all 256 rows of one bank flagged by write-backs
-       at one operation per cycle, a quarter to each bank
+       at one operation per cycle, a quarter to each bank; write-backs to
+       every row of one bank ahead of its main pass, which flag no row, and
+       a write-back at each distance from four edges before to four after a
+       WALK_START of flagged rows
    * - ``scrub``
      - idle entries across a stamp wrap at short ticks
    * - ``parity``
@@ -114,6 +117,28 @@ and to pass on the RTL:
   rows during a walk of flagged rows. The other banks finish within a few
   hundred cycles, and the walk must still wait for the held bank.
 
+The bank's mutant check on the RTL of commit 4e44d96 left two survivors in
+the walk that the ``reexport`` run now catches:
+
+- A row's flag set by every write to that row (11), also one that comes
+  before the main pass has read it. Right after a full WALK_START the run
+  sends write-backs to every row of one bank, one per edge from row 255
+  down. They hold the bank's slot, so the main pass reads each row after its
+  write, and the re-export of row 159 fails the walk check.
+- A flag set in the cycle of a walk start of flagged rows left out of the
+  cursor's first move (13). With no other flag the cursor then goes to row
+  0, which is not flagged, and sends it. A write-back accepted two edges
+  before the CONFIG reaches the macros in that cycle, and the run places one
+  write-back at each distance from four edges before to four after. A
+  write-back accepted on the edge before a WALK_START of flagged rows may be
+  re-exported by that walk or stay flagged for the next (interface
+  specification, section Where requests meet), and the bench accepts either
+  outcome for any write-back within 12 cycles before it.
+
+With these cases the bank's check (``signoff run signoff/ftm_bank.toml
+--only mutants``) catches 27 of 30, up from 25 (one of the three left is
+equivalent), and still 15 of 20 in control logic.
+
 Survivors that no port can show, by reasoning on the RTL and not by proof:
 
 - Bank: a reject raised together with a dropped NONE insert, which the landed
@@ -149,6 +174,14 @@ them:
 - a scrub delayed by one tick, when the age bit 0 of one way is lost (25), or
   an old way skipped for one scrub pass, when an insert write marks it done
   (97), since no pass-time bound is tight enough for a short run.
+- in the bank's check on commit 4e44d96, the walk request dropped after each
+  main-pass read (100). Only a bank whose main pass runs alone slows, by
+  about one cycle a row. In a one-off run, a bank held by three full-rate
+  rows until the other banks had finished then walked alone through all 256
+  rows, and the walk took 4,412 cycles against 4,153 on the RTL, below the
+  export bound of 4,915. Under the bound's own traffic the banks keep pace,
+  and the ``export_hot_bank`` case with 40% of the operations to one bank
+  takes 4,203 cycles either way.
 
 Model findings
 --------------

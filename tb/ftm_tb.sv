@@ -206,6 +206,7 @@ module ftm_tb;
   int         last_walk_rows;
   int         passed_mode;
   byte        flag_expect [BUCKETS];
+  bit         flag_late [BUCKETS];     // flag may be set after the re-export pass has gone by
   row_t       versions [BUCKETS][$];
   bit [255:0] main_records [BUCKETS][$];
   bit [255:0] reexport_records [BUCKETS][$];
@@ -700,7 +701,7 @@ module ftm_tb;
 
   function automatic void start_walk(bit flagged);
     if (!pending_imports_returned()) bench_rule("WALK_START with imports still pending");
-    if (cycle - last_any_writeback < 12) bench_rule("WALK_START within 12 cycles of a write-back");
+    if (!flagged && cycle - last_any_writeback < 12) bench_rule("WALK_START within 12 cycles of a write-back");
     walk_active = 1;
     walk_flagged = flagged;
     walk_start = cycle;
@@ -711,6 +712,10 @@ module ftm_tb;
     walk_ops = 0;
     for (int b = 0; b < BUCKETS; b++) begin
       if (!flagged) flag_expect[b] = FLAG_CLEAR;
+
+      // A write-back shortly before the CONFIG can reach the macros after the walk has started
+      flag_late[b] = flagged && cycle - last_writeback[b] < 12 && flag_expect[b] != FLAG_CLEAR;
+
       versions[b].delete();
       versions[b].push_back(table_rows[b]);
       main_records[b].delete();
@@ -1088,6 +1093,7 @@ module ftm_tb;
     end else begin
       if (!resent) begin
         if (prior != FLAG_SET) possible |= flag_outcome(last > 0);
+        if (flag_late[bucket]) possible |= 2'b10;
       end else begin
         for (int j = 0; j <= last; j++) begin
           can_flag = prior != FLAG_CLEAR || (j > 0 && passed_mode != PASSED_NONE);
@@ -2368,6 +2374,39 @@ module ftm_tb;
     end
     check_export_bound();
     if (last_walk_reexported == 0) fail("write-backs during the walk flagged no row");
+    idle(LATENCY + 2);
+
+    // Write-backs to every row of the bank from row 255 down, one per edge right after WALK_START,
+    // hold the bank's slot, so the main pass reads each row after its update and may flag none of them
+    for (int row = 0; row < 256; row++) send(make_lookup(row_keys[row]));
+    idle(LATENCY + 2);
+    begin_walk(0);
+    for (int row = 255; row >= 0; row--) begin
+      key = row_keys[row];
+      send(make_writeback(key, 0, next_state(key), 0, random_action()));
+    end
+    finish_walk(9000);
+    idle(LATENCY + 2);
+
+    // A walk of flagged rows with a write-back to one passed row at each distance from its WALK_START,
+    // from four edges before to four after, and a second walk for any flag left behind
+    for (int distance = -4; distance <= 4; distance++) begin
+      if (distance == 0) continue;
+      key = row_keys[100];
+      lookup_now(key);
+      if (distance < 0) begin
+        send(make_writeback(key, 0, next_state(key), 0, random_action()));
+        idle(-distance - 1);
+        send(make_config(7, 32'd1));
+      end else begin
+        send(make_config(7, 32'd1));
+        idle(distance - 1);
+        send(make_writeback(key, 0, next_state(key), 0, random_action()));
+      end
+      finish_walk(2000);
+      begin_walk(1);
+      finish_walk(2000);
+    end
     idle(LATENCY + 2);
   endtask
 
