@@ -17,6 +17,12 @@ run, but the design is not signed off, because flat timing across the
 levels still disagrees with the partition budgets (see Partition budgets).
 The open items are listed in ``signoff/pending``.
 
+The eighth pass (record "Eighth pass") changed the walk schedule inside the
+banks and the top's scheduler, so that one bank feeds the export stream a
+record a cycle. Pins, port budgets, clocks and the form of the views did not
+change. Its layouts were built again from an empty build folder, and its
+sign-off figures are the README's, not the ones below.
+
 Hand-off
 --------
 
