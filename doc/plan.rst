@@ -662,8 +662,8 @@ only:
   the banks, the walk request's way to the scheduler, the last drain's way
   to the export stream and the 16-cycle end-of-walk detection in the
   migration partition), measured on a walk with the flow port idle,
-- while the bank ``b`` that finishes last has entries left alone, one cycle
-  for each flow operation that reaches it, and
+- while the bank ``b`` that finishes last is the only one with entries
+  left, one cycle for each flow operation that reaches it, and
 - for each scrub write that bank makes meanwhile (an entry older than 2,048
   ticks), up to four cycles in which its pending report holds off its
   walker reads.

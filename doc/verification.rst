@@ -97,6 +97,32 @@ made stronger. With them, ``signoff run --only mutants`` at each level
 caught 29 of 30 and 19 of 20 in the migration partition, 27 of 30 and 19
 of 20 at the top, and 26 of 30 and 16 of 20 in the bank.
 
+The walk change of the eighth pass moved the bank's draw. In that pass's
+``make signoff`` (commit 1df13e9) the bank's check caught 27 of 30 and 15
+of 20, with survivors 9, 20 and 30 in the first draw and 92, 93, 100, 102
+and 108 in the control draw. They are the release run's 9, 15, 22, 92, 91,
+98 and 103 below under their new numbers (20 is the address bit, 30 the
+walk request's clearing guard, 92 and 102 the write-back's and flow read's,
+93 the empty insert slot, 108 the idle bank's walk-done bit), and 100 is
+the walk request's lookahead, listed with the survivors that the
+specification does not bound. The migration partition caught 29 of 30 and
+19 of 20 (survivors 26 and 107, as below), and the top 26 of 30 and 18 of 20 (survivors 27, 28, 31 and 34, and 97
+and 104 in the control draw). Of the top's, 27 and 97 are the scrub cases
+below and 34 is a clearing guard of the bank's walk slot. Three are in the
+new walk logic:
+
+- 28, one bit of the late-set row inverted, and 104, the late set's range
+  compare stuck at 0, have no test yet: a flag set in the cycle before a
+  re-export move, on a row between the cursor and the search's row, is
+  passed over and stays for the next walk. The bench cannot see the
+  cursor, so it accepts a row updated during a walk either in that walk
+  or in the next.
+- 31, the flag clear inverted in one row's copy, which no port shows, by
+  reasoning on the RTL: that row's flag is cleared while the cursor waits
+  on it for its read, which reads the row anyway, and an update in the
+  same cycle wins over the clear. Between walks the cursor rests at row 0,
+  where the ``reexport`` run catches the clear.
+
 Survivors that a run now catches, with the sign-off tool's numbers. Each
 check was seen to fail on a copy of the RTL with the mutant planted by hand
 and to pass on the RTL:
@@ -198,8 +224,8 @@ only indirectly, through ages, and have no directed sequence yet.
 Coverage
 --------
 
-CI runs the sign-off coverage check at every level. On the RTL of commit
-ce0eecd, unchanged since, it read:
+CI runs the sign-off coverage check at every level. In the eighth pass's
+``make signoff`` (commit 1df13e9) it read:
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +241,7 @@ ce0eecd, unchanged since, it read:
      - 100%
    * - ``ftm_migrate``
      - 99.3%
-     - 99.0%
+     - 99.1%
 
 The lines not covered at the top are two lines of the insert path's case
 statement in ``ftm_migrate_insert``.

@@ -448,6 +448,42 @@ DRC count is the detailed router's.
      - 0
      - 158,873 (66.0%)
 
+   * - eighth pass, one walk search, masks not registered, 551ec92 (record "Eighth pass")
+     - ``ftm_bank``
+     - placed; stopped for the next change
+     - -38.1 (placement, SS, ideal clocks; the walk search -37.7)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 23,100 die (52% at floorplan)
+   * - eighth pass, make signoff of 1df13e9 (record "Eighth pass")
+     - ``ftm_bank``
+     - routed, ECO, SIGNOFF OPEN
+     - +10.1 (sign-off, SS)
+     - 0.0
+     - -4.0 (sign-off, FF, one endpoint)
+     - not read
+     - 0
+     - 23,073 (55.5%)
+   * - eighth pass, make signoff of 1df13e9 (record "Eighth pass")
+     - ``ftm_migrate``
+     - routed, ECO, SIGNOFF PASS
+     - +10.5 (sign-off, SS)
+     - 0.0
+     - +10.1 (sign-off, FF)
+     - not read
+     - 0
+     - 9,564 (59.1%)
+   * - eighth pass, make signoff of 1df13e9 (record "Eighth pass")
+     - ``ftm_top``
+     - routed, ECO, SIGNOFF OPEN (levels, on the bank's report)
+     - 0.0 (sign-off, SS)
+     - 0.0
+     - +10.1 (sign-off, FF)
+     - not read
+     - 0
+     - 159,867 (66.0%)
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
 top is timed against the partitions' placed views, so its slack leaves out
@@ -467,4 +503,6 @@ the top's global route, has its own, "Fifth pass", and the rebuild on
 those budgets that passed sign-off at every level its own, "Sixth pass".
 The rebuilds of the top on changed views and clock feed, and the ``make
 signoff`` that passed every level on them, have their own, "Seventh
-pass"; the partitions' layouts in that run are the sixth pass's.
+pass"; the partitions' layouts in that run are the sixth pass's. The walk
+change and the rebuild of every level from an empty build folder have
+their own, "Eighth pass".
