@@ -13,9 +13,9 @@ directed cases that the ``cases`` run replays.
 Runs
 ----
 
-All twelve runs pass, and take about 3.0 s together in Verilator (``signoff
-run signoff/ftm_top.toml --only bench`` on the bench that follows release
-1.0, whose three stronger runs are described under Mutants).
+All twelve runs pass, and take 5.3 s together in Verilator, one after
+another beside a layout run (commit 161d5ea). ``signoff run
+signoff/ftm_top.toml --only bench`` passes on the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,12 @@ run signoff/ftm_top.toml --only bench`` on the bench that follows release
        each distance from a clearing CONFIG
    * - ``reexport``
      - updates after the main pass, flagged-only walks, a closed entry sent
-       as state NONE, empty walks ending with their end-of-walk record
+       as state NONE, empty walks ending with their end-of-walk record, and
+       the export bound with all 256 rows of one bank flagged by write-backs
+       at one operation per cycle, a quarter to each bank; write-backs to
+       every row of one bank ahead of its main pass, which flag no row, and
+       a write-back at each distance from four edges before to four after a
+       WALK_START of flagged rows
    * - ``scrub``
      - idle entries across a stamp wrap at short ticks
    * - ``parity``
@@ -92,6 +97,32 @@ made stronger. With them, ``signoff run --only mutants`` at each level
 caught 29 of 30 and 19 of 20 in the migration partition, 27 of 30 and 19
 of 20 at the top, and 26 of 30 and 16 of 20 in the bank.
 
+The walk change of the eighth pass moved the bank's draw. In that pass's
+``make signoff`` (commit 1df13e9) the bank's check caught 27 of 30 and 15
+of 20, with survivors 9, 20 and 30 in the first draw and 92, 93, 100, 102
+and 108 in the control draw. They are the release run's 9, 15, 22, 92, 91,
+98 and 103 below under their new numbers (20 is the address bit, 30 the
+walk request's clearing guard, 92 and 102 the write-back's and flow read's,
+93 the empty insert slot, 108 the idle bank's walk-done bit), and 100 is
+the walk request's lookahead, listed with the survivors that the
+specification does not bound. The migration partition caught 29 of 30 and
+19 of 20 (survivors 26 and 107, as below), and the top 26 of 30 and 18 of 20 (survivors 27, 28, 31 and 34, and 97
+and 104 in the control draw). Of the top's, 27 and 97 are the scrub cases
+below and 34 is a clearing guard of the bank's walk slot. Three are in the
+new walk logic:
+
+- 28, one bit of the late-set row inverted, and 104, the late set's range
+  compare stuck at 0, have no test yet: a flag set in the cycle before a
+  re-export move, on a row between the cursor and the search's row, is
+  passed over and stays for the next walk. The bench cannot see the
+  cursor, so it accepts a row updated during a walk either in that walk
+  or in the next.
+- 31, the flag clear inverted in one row's copy, which no port shows, by
+  reasoning on the RTL: that row's flag is cleared while the cursor waits
+  on it for its read, which reads the row anyway, and an update in the
+  same cycle wins over the clear. Between walks the cursor rests at row 0,
+  where the ``reexport`` run catches the clear.
+
 Survivors that a run now catches, with the sign-off tool's numbers. Each
 check was seen to fail on a copy of the RTL with the mutant planted by hand
 and to pass on the RTL:
@@ -111,6 +142,28 @@ and to pass on the RTL:
   flags one row in each bank in turn and holds that bank with three full-rate
   rows during a walk of flagged rows. The other banks finish within a few
   hundred cycles, and the walk must still wait for the held bank.
+
+The bank's mutant check on the RTL of commit 4e44d96 left two survivors in
+the walk that the ``reexport`` run now catches:
+
+- A row's flag set by every write to that row (11), also one that comes
+  before the main pass has read it. Right after a full WALK_START the run
+  sends write-backs to every row of one bank, one per edge from row 255
+  down. They hold the bank's slot, so the main pass reads each row after its
+  write, and the re-export of row 159 fails the walk check.
+- A flag set in the cycle of a walk start of flagged rows left out of the
+  cursor's first move (13). With no other flag the cursor then goes to row
+  0, which is not flagged, and sends it. A write-back accepted two edges
+  before the CONFIG reaches the macros in that cycle, and the run places one
+  write-back at each distance from four edges before to four after. A
+  write-back accepted on the edge before a WALK_START of flagged rows may be
+  re-exported by that walk or stay flagged for the next (interface
+  specification, section Where requests meet), and the bench accepts either
+  outcome for any write-back within 12 cycles before it.
+
+With these cases the bank's check (``signoff run signoff/ftm_bank.toml
+--only mutants``) catches 27 of 30, up from 25 (one of the three left is
+equivalent), and still 15 of 20 in control logic.
 
 Survivors that no port can show, by reasoning on the RTL and not by proof:
 
@@ -147,6 +200,14 @@ them:
 - a scrub delayed by one tick, when the age bit 0 of one way is lost (25), or
   an old way skipped for one scrub pass, when an insert write marks it done
   (97), since no pass-time bound is tight enough for a short run.
+- in the bank's check on commit 4e44d96, the walk request dropped after each
+  main-pass read (100). Only a bank whose main pass runs alone slows, by
+  about one cycle a row. In a one-off run, a bank held by three full-rate
+  rows until the other banks had finished then walked alone through all 256
+  rows, and the walk took 4,412 cycles against 4,153 on the RTL, below the
+  export bound of 4,915. Under the bound's own traffic the banks keep pace,
+  and the ``export_hot_bank`` case with 40% of the operations to one bank
+  takes 4,203 cycles either way.
 
 Model findings
 --------------
@@ -163,8 +224,8 @@ only indirectly, through ages, and have no directed sequence yet.
 Coverage
 --------
 
-CI runs the sign-off coverage check at every level. On the RTL of commit
-ce0eecd, unchanged since, it read:
+CI runs the sign-off coverage check at every level. In the eighth pass's
+``make signoff`` (commit 1df13e9) it read:
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +241,7 @@ ce0eecd, unchanged since, it read:
      - 100%
    * - ``ftm_migrate``
      - 99.3%
-     - 99.0%
+     - 99.1%
 
 The lines not covered at the top are two lines of the insert path's case
 statement in ``ftm_migrate_insert``.
