@@ -623,6 +623,17 @@ twins. The twins share outline and pins with the LVT cells, so the routing
 stays, and a swap that makes a hold path miss at FF is undone. The SLVT
 share stays far below its 35% limit (at most 10% by the ECO's own bound).
 
+In the bank and the top a third ECO session then works on the saved routed
+database, timed on its own extraction. In the bank it first brings every
+port register whose clock arrives more than 30 ps from the port registers'
+mean at SS back toward it: a late one's clock gate, or the leaf buffer
+above it, takes its SLVT twin, and an early one gets a clock buffer of its
+own. Sign-off allows 42.0 ps (5% of the period). The session then repairs
+hold to 10 ps at FF and SS, gives each endpoint still short of 8 ps in the
+bank (3 ps in the top) a delay cell of its own where 10 ps of setup stays,
+sizes up the drivers of pins over 300 ps of slew, and routes again only the
+nets whose pins changed.
+
 Power
 -----
 

@@ -168,7 +168,7 @@ $(1)-route: $(1)-cts
 
 $(1)-eco: $(1)-route
 	@$(RUN) $$($(1)_DIR)/12_eco $$($(1)_DIR)/12_eco.odb \
-	  "$$($(1)_DIR)/11_route.odb $$($(1)_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/eco_apply.tcl $(wildcard $(PROJECT_ROOT)/flow/$(2)/eco_settings.tcl) $(wildcard $(PROJECT_ROOT)/flow/$(2)/eco_hold.tcl)" \
+	  "$$($(1)_DIR)/11_route.odb $$($(1)_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/eco_apply.tcl $(wildcard $(PROJECT_ROOT)/flow/$(2)/eco_settings.tcl) $$($(1)_ECO_HOLD_INPUTS)" \
 	  sh -c "$$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco.tcl && $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_apply.tcl$$($(1)_ECO_HOLD)"
 
 $(1)-final: $(1)-eco
@@ -177,10 +177,16 @@ $(1)-final: $(1)-eco
 	  $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/finish.tcl
 endef
 
-# A level with flow/LEVEL/eco_hold.tcl gets a third ECO session, a hold
-# repair on the saved routed database (the top only).
-top_ECO_HOLD = $(if $(wildcard $(PROJECT_ROOT)/flow/ftm_top/eco_hold.tcl), && $(top_ENV) $(ROUTE_OPENROAD) $(PROJECT_ROOT)/flow/ftm_top/eco_hold.tcl \
-  && $(top_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_apply.tcl)
+# HOLD ECO
+# The bank and the top get a third ECO session on the saved routed
+# database: port register clocks, hold repair and slew sizing
+# (eco_hold.tcl), and the Vt swaps applied again.
+define eco_hold_rules
+$(1)_ECO_HOLD_INPUTS = $(SCRIPTS)/eco_hold.tcl
+$(1)_ECO_HOLD = && $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_hold.tcl && $$($(1)_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_apply.tcl
+endef
+$(eval $(call eco_hold_rules,bank))
+$(eval $(call eco_hold_rules,top))
 
 $(eval $(call route_rules,bank,ftm_bank))
 $(eval $(call route_rules,migrate,ftm_migrate))

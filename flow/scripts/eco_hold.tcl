@@ -1,18 +1,20 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 set ::clock_tree_built 1
 
-# HOLD ECO ON THE ROUTED TOP
-# The third session of the top's ECO stage, after the Vt swaps. The top's
-# hold repair on global route aims 35 ps above zero, and the routed layout
-# still lost up to 35 ps of it at the stream and request ports. The
-# ECO stage's own repair (eco.tcl, REPAIR) works on its session's
-# database, which extraction has stripped of the router's patches: tried
-# on a copy of the fourth pass's first routed top, its detailed route
-# climbed to 735,163 markers and was stopped. This session therefore
-# reads the saved routed database afresh, times it on the parasitics that
-# eco.tcl extracted from it, inserts hold buffers and delay cells, sizes up
-# the drivers of pins over the slew limit, and routes again only the nets
-# whose pins changed.
+# HOLD ECO ON THE ROUTED LAYOUT
+# The third session of the ECO stage of the bank and the top, after the Vt
+# swaps. Hold repair before routing aims above zero (10 ps in the bank's
+# clock stage, 35 ps in the top's global route), and the routed layout
+# still lost up to 35 ps of it at the top's stream and request ports and
+# 14 ps at one of the bank's scan inputs. The ECO stage's own repair
+# (eco.tcl, REPAIR) works on its session's database, which extraction has
+# stripped of the router's patches: tried on a copy of the fourth pass's
+# first routed top, its detailed route climbed to 735,163 markers and was
+# stopped. This session therefore reads the saved routed database afresh,
+# times it on the parasitics that eco.tcl extracted from it, moves the
+# clocks of port registers that stand too far from their mean, inserts
+# hold buffers and delay cells, sizes up the drivers of pins over the slew
+# limit, and routes again only the nets whose pins changed.
 source $root/flow/scripts/corners.tcl
 source $root/flow/scripts/vt_swap.tcl
 lappend libraries {*}[slvt_libraries SS]
@@ -26,6 +28,11 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 report_corners "Timing before the hold ECO"
 
+# A level's settings may give eco_hold_margin, eco_delay_hold,
+# eco_port_skew_target and eco_slew_margin.
+if {[file exists $root/flow/$level/eco_settings.tcl]} {
+  source $root/flow/$level/eco_settings.tcl
+}
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 10
 }
@@ -43,31 +50,14 @@ proc cell_snapshot {} {
 }
 set before [cell_snapshot]
 global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2} message]} {
-  puts "Hold ECO: repair_timing stopped: $message"
-}
-
-# ENDPOINTS LEFT BELOW THE MARGIN
-# The repair leaves some endpoints (RSZ-0064): on the fourth pass's routed
-# top it left u_migrate/exp_ready at -10.0 ps at FF behind a single HB3,
-# with +68.3 ps of setup at SS. Each endpoint still within 3 ps of zero
-# at either corner gets a delay cell of its own ahead of the pin: the
-# smallest of HB1 to HB3 that brings its hold to 3 ps, or else the largest
-# that keeps 10 ps of setup at SS. One that finds none is reported.
-proc pin_slack {pin check} {
-  set worst 1e9
-  foreach path [find_timing_paths -path_delay $check -to $pin -group_path_count 1 -scenes {slow fast}] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
 
 # A trial buffer is taken out again by hand: remove_buffers with a name
 # that matches nothing would strip every buffer. The buffer is found as the
 # driver of the load pin, since insert_buffer may number the name it is
-# given.
+# given. The pin is looked up by the timer's name, which the database
+# spells with escaped brackets.
 proc pin_driver {name} {
-  set iterm [[block] findITerm $name]
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
   return [[[$iterm getNet] getFirstOutput] getInst]
 }
 proc undo_buffer {load} {
@@ -88,10 +78,232 @@ proc undo_buffer {load} {
   odb::dbNet_destroy $output
 }
 
+# PORT REGISTER CLOCKS
+# Sign-off holds the clock arrival of every register on a port path within
+# 5% of the period (42.0 ps) of the mean, at each corner. The clock stage
+# balances gated against free leaves, not port registers, so a gated
+# branch on a late leaf buffer can stand too late. Where a level's settings
+# give eco_port_skew_target (ps), every port register further than that
+# from the mean of the port registers' clock arrivals at SS in this
+# session's timing is moved toward it, for up to four rounds:
+# - a late one's clock driver, or failing that the clock driver above it,
+#   takes its SLVT twin (same outline and pins);
+# - an early one gets a BUFx4 of its own ahead of its clock pin.
+# The port registers are the ones that the data inputs reach through logic
+# alone, and the ones that reach the outputs so; the clock and scan_en,
+# which each mode holds constant, are left out (in the bank this gives
+# sign-off's count of port registers). This session's timing takes the
+# late arrival, with the input driver and the 5% derate, so it differs
+# from sign-off's by some picoseconds either way. A change that takes the
+# worst setup at SS below zero, or below where it stood, is undone; hold
+# is repaired after this.
+proc port_registers {excluded} {
+  set registers {}
+  set seen {}
+  set stack {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $excluded || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend stack [list $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+  }
+  while {[llength $stack]} {
+    lassign [lindex $stack end] net direction
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen $direction,[$net getName]]} {
+      continue
+    }
+    dict set seen $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {[$iterm getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "SE"} {
+          dict set registers [$inst getName] $inst
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend stack [list $next $direction]
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_arrival {inst} {
+  set iterm [clock_iterm $inst]
+  return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# The clock driver of an instance, the first or the second level up, or
+# NULL
+proc clock_driver {inst level} {
+  for {set step 0} {$step < $level} {incr step} {
+    set iterm [clock_iterm $inst]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      return "NULL"
+    }
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
+  }
+  return $inst
+}
+
+proc port_skew_report {registers label} {
+  set sum 0.0
+  set arrivals {}
+  foreach inst $registers {
+    set arrival [clock_arrival $inst]
+    lappend arrivals [list $arrival [$inst getName]]
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] early early_name
+  lassign [lindex $arrivals end] late late_name
+  puts [format "Port registers %s: %d, mean clock arrival %.1f ps at SS, latest +%.1f ps (%s), earliest -%.1f ps (%s)" \
+    $label [llength $registers] $mean [expr {$late - $mean}] $late_name [expr {$mean - $early}] $early_name]
+  return [list $mean $arrivals]
+}
+
+proc balance_port_registers {target} {
+  set registers [port_registers {scan_en}]
+  set delay_index 0
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [port_skew_report $registers "before round $round"] mean arrivals
+    set late {}
+    set early {}
+    foreach item $arrivals {
+      lassign $item arrival name
+      if {$arrival > $mean + $target} {
+        lappend late $name
+      } elseif {$arrival < $mean - $target} {
+        lappend early $name
+      }
+    }
+    if {![llength $late] && ![llength $early]} {
+      break
+    }
+    set changes 0
+    foreach name $late {
+      set inst [[block] findInst $name]
+      if {[clock_arrival $inst] <= $mean + $target} {
+        continue
+      }
+      foreach level {1 2} {
+        set driver [clock_driver $inst $level]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set master [[$driver getMaster] getName]
+        set twin [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]
+        if {$twin eq $master || [[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
+          continue
+        }
+        set setup_before [corner_slack slow max]
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$twin] 0]
+        if {[corner_slack slow max] < min($setup_before, 0.0)} {
+          replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$master] 0]
+          puts "Port registers: $name, [$driver getName] to $twin undone for setup"
+          continue
+        }
+        puts [format "Port registers: %s at +%.1f ps, %s (clock driver level %d) to %s, now +%.1f ps" \
+          $name [expr {[lindex [lsearch -exact -inline -index 1 $arrivals $name] 0] - $mean}] [$driver getName] $level $twin \
+          [expr {[clock_arrival $inst] - $mean}]]
+        incr changes
+        break
+      }
+    }
+    foreach name $early {
+      set inst [[block] findInst $name]
+      set iterm [clock_iterm $inst]
+      set pin_name $name/[[$iterm getMTerm] getName]
+      if {[string match port_clock_delay* [[pin_driver $pin_name] getName]]} {
+        continue
+      }
+      set setup_before [corner_slack slow max]
+      set arrival_before [clock_arrival $inst]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+        -buffer_name port_clock_delay_$delay_index -net_name port_clock_delay_${delay_index}_net
+      [$iterm getNet] setSigType CLOCK
+      incr delay_index
+      if {[corner_slack slow max] < min($setup_before, 0.0)} {
+        undo_buffer $pin_name
+        puts "Port registers: $name, clock buffer undone for setup"
+        continue
+      }
+      puts [format "Port registers: %s at -%.1f ps, clock buffer %s, now -%.1f ps" \
+        $name [expr {$mean - $arrival_before}] [[pin_driver $pin_name] getName] [expr {$mean - [clock_arrival $inst]}]]
+      incr changes
+    }
+    if {$changes == 0} {
+      puts "Port registers: round $round changed nothing"
+      break
+    }
+  }
+  port_skew_report $registers "after the changes"
+}
+if {[info exists eco_port_skew_target]} {
+  balance_port_registers $eco_port_skew_target
+  report_corners "Timing after the port register clocks"
+}
+
+# HOLD REPAIR
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2} message]} {
+  puts "Hold ECO: repair_timing stopped: $message"
+}
+
+# ENDPOINTS LEFT BELOW THE MARGIN
+# The repair leaves some endpoints (RSZ-0064): on the fourth pass's routed
+# top it left u_migrate/exp_ready at -10.0 ps at FF behind a single HB3,
+# with +68.3 ps of setup at SS. Each endpoint still within eco_delay_hold
+# (3 ps unless a level's settings say otherwise) of zero at either corner
+# gets a delay cell of its own ahead of the pin: the smallest of HB1 to HB3
+# that brings its hold to eco_delay_hold, or else the largest that keeps
+# 10 ps of setup at SS. One that finds none is reported.
+if {![info exists eco_delay_hold]} {
+  set eco_delay_hold 3.0
+}
+proc pin_slack {pin check} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $check -to $pin -group_path_count 1 -scenes {slow fast}] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set delay_index 0
 proc delay_endpoints {limit label} {
-  global delay_cells delay_index
+  global delay_cells delay_index eco_delay_hold
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -scenes {slow fast} -slack_max $limit -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
     set name [get_full_name [get_property $path endpoint]]
@@ -114,7 +326,7 @@ proc delay_endpoints {limit label} {
         break
       }
       set best [list $cell $hold $setup]
-      if {$hold >= 3.0} {
+      if {$hold >= $eco_delay_hold} {
         break
       }
     }
@@ -129,7 +341,7 @@ proc delay_endpoints {limit label} {
   }
   return [llength $endpoints]
 }
-delay_endpoints 3 "after the repair"
+delay_endpoints $eco_delay_hold "after the repair"
 
 # SLEW
 # The routed top's slews at SS exceed the 320 ps limit on some 35 pins of
