@@ -19,9 +19,13 @@ The open items are listed in ``signoff/pending``.
 
 The eighth pass (record "Eighth pass") changed the walk schedule inside the
 banks and the top's scheduler, so that one bank feeds the export stream a
-record a cycle. Pins, port budgets, clocks and the form of the views did not
-change. Its layouts were built again from an empty build folder, and its
-sign-off figures are the README's, not the ones below.
+record a cycle. The ninth pass (record "Ninth pass") changed only the
+bank's ECO: it moves the clocks of port registers that stand far from
+their mean and repairs hold on the routed bank, which changed four clock
+cells and added 32 buffers and delay cells inside the bank, and the top was
+built again on the bank's new views. Pins, port budgets, clocks and the
+form of the views did not change in either pass. The sign-off figures of
+the last pass are the README's, not the ones below.
 
 Hand-off
 --------

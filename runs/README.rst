@@ -484,6 +484,33 @@ DRC count is the detailed router's.
      - not read
      - 0
      - 159,867 (66.0%)
+   * - ninth pass, bank ECO with its third session, make signoff of b6ff1b4 (record "Ninth pass")
+     - ``ftm_bank``
+     - routed, ECO, SIGNOFF PASS
+     - +10.0 (sign-off, SS)
+     - 0.0
+     - +8.2 (sign-off, FF)
+     - not read
+     - 0
+     - 23,073 (55.5%)
+   * - ninth pass, make signoff of b6ff1b4 (record "Ninth pass")
+     - ``ftm_migrate``
+     - routed, ECO, SIGNOFF PASS (the eighth pass's layout)
+     - +10.5 (sign-off, SS)
+     - 0.0
+     - +10.1 (sign-off, FF)
+     - not read
+     - 0
+     - 9,564 (59.1%)
+   * - ninth pass, make signoff of b6ff1b4 (record "Ninth pass")
+     - ``ftm_top``
+     - routed, ECO, SIGNOFF PASS
+     - 0.0 (sign-off, SS)
+     - 0.0
+     - +3.4 (sign-off, FF)
+     - not read
+     - 0
+     - 159,867 (66.0%)
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
 top is timed against the partitions' placed views, so its slack leaves out
@@ -505,4 +532,5 @@ The rebuilds of the top on changed views and clock feed, and the ``make
 signoff`` that passed every level on them, have their own, "Seventh
 pass"; the partitions' layouts in that run are the sixth pass's. The walk
 change and the rebuild of every level from an empty build folder have
-their own, "Eighth pass".
+their own, "Eighth pass", and the bank's ECO mend with the top built again
+on it its own, "Ninth pass".
