@@ -165,8 +165,10 @@ floorplan check with the pin order. The flat-timing row of signoff/pending
 now names the new groups with these figures; ``SIGNOFF_DRY=1
 SIGNOFF_DRY_FAIL=flat-timing SIGNOFF_DRY_LOG=build/signoff-run/flat-timing.log
 scripts/signoff.sh`` on the same build then reads flat timing as OPEN
-("signoff: 0 failed, 1 open"). ``make handoff`` was started on the same
-views and had not ended when this record was written. ``make ci`` on a clean clone of b6ff1b4 with an empty HOME
+("signoff: 0 failed, 1 open"). ``make handoff -o bank-views -o
+migrate-views -o top-views`` then built its 34 files from the same views.
+``make ci`` on a clean clone of the merge into main, 12558e0, with an
+empty HOME passed as well ("ci: 6 passed, 0 failed"). ``make ci`` on a clean clone of b6ff1b4 with an empty HOME
 passed ("ci: 6 passed, 0 failed").
 
 Not run or not checked
