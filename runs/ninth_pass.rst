@@ -167,9 +167,8 @@ SIGNOFF_DRY_FAIL=flat-timing SIGNOFF_DRY_LOG=build/signoff-run/flat-timing.log
 scripts/signoff.sh`` on the same build then reads flat timing as OPEN
 ("signoff: 0 failed, 1 open"). ``make handoff -o bank-views -o
 migrate-views -o top-views`` then built its 34 files from the same views.
-``make ci`` on a clean clone of the merge into main, 12558e0, with an
-empty HOME passed as well ("ci: 6 passed, 0 failed"). ``make ci`` on a clean clone of b6ff1b4 with an empty HOME
-passed ("ci: 6 passed, 0 failed").
+``make ci`` on a clean clone with an empty HOME passed on b6ff1b4 and on
+the merge into main, 12558e0 ("ci: 6 passed, 0 failed" each).
 
 Not run or not checked
 ----------------------
