@@ -188,6 +188,13 @@ endef
 $(eval $(call eco_hold_rules,bank))
 $(eval $(call eco_hold_rules,top))
 
+# The top's ECO stage runs a session ahead of the hold ECO that takes the
+# top's hold buffers off the stream inputs of the migration partition and
+# speeds up the reset paths into the partitions (flow/ftm_top/eco_ports.tcl).
+top_ECO_HOLD_INPUTS += $(PROJECT_ROOT)/flow/ftm_top/eco_ports.tcl
+top_ECO_HOLD = && $(top_ENV) $(ROUTE_OPENROAD) $(PROJECT_ROOT)/flow/ftm_top/eco_ports.tcl \
+  && $(top_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_hold.tcl && $(top_ENV) $(ROUTE_OPENROAD) $(SCRIPTS)/eco_apply.tcl
+
 $(eval $(call route_rules,bank,ftm_bank))
 $(eval $(call route_rules,migrate,ftm_migrate))
 $(eval $(call route_rules,top,ftm_top))
