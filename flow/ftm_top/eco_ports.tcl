@@ -19,9 +19,9 @@ set ::clock_tree_built 1
 # - The reset into u_bank2 and u_bank3: 394.8 and 388.0 ps at SS against
 #   375, over a chain of wire repeaters (a BUFx3 taking 115.4 ps), while
 #   the top's own slack there was +60.9 ps.
-# This session therefore leaves one hold buffer on each stream path, sized
-# to the routed layout's own hold, so that the hold ECO that follows starts
-# from what the path needs, and gives the cells on the reset paths into the
+# This session therefore brings each stream path to the routed layout's own
+# hold with as little delay as that takes, so that the hold ECO that follows
+# does not buffer it again, and gives the cells on the reset paths into the
 # partitions their SLVT twins at the drive that suits their wires. The
 # changed nets are routed again.
 source $root/flow/scripts/corners.tcl
@@ -105,15 +105,25 @@ set before [cell_snapshot]
 global_route -start_incremental
 
 # STREAM HOLD BUFFERS
-# Each hold buffer (HB*) of the top on the path from a port into one of
-# u_migrate's stream inputs, the one furthest from the pin first, is taken
-# out where the pin then keeps 5 ps more than eco_hold_margin (10 ps unless
-# the level's ECO settings say otherwise) of hold at both corners in this
-# session's timing; otherwise it takes the smallest size, HB1 to HB4, that
-# keeps that. A joined net has no wire yet in this timing, which leaves its
-# hold lower than routed. The 5 ps are kept because the hold ECO's repair,
-# for a pin short of its margin by a few ps, puts in a buffer of its own
-# choice: so the ninth pass's imp_data[73] came to hold two HB4s.
+# On the ninth pass's top, hold repair on global route (35 ps margin) put
+# an HB4 on most stream paths; the routed layout left some of them a few ps
+# under the hold ECO's 10 ps, and its repair then put a second HB4 on each
+# of those (imp_data[73] at +8.8 ps came to +42.8 ps). Here each pin is
+# brought to 5 ps more than eco_hold_margin (10 ps unless the level's ECO
+# settings say otherwise) at both corners in this session's timing, with
+# as little delay as that takes, before the hold ECO sees it:
+# - each hold buffer (HB*) of the top on the path from the port, the one
+#   furthest from the pin first, takes the smallest size, HB1 to HB4, that
+#   keeps that;
+# - a pin still short of it gets the smallest delay cell, HB1 to HB4, that
+#   brings it there while 10 ps of setup stays, or else the largest that
+#   keeps that setup.
+# A new net has no wire yet in this timing, which leaves its hold lower
+# than routed. Taking a hold buffer out altogether was tried first on the
+# ninth pass's ECO database and kept none: a net whose pins change loses
+# its extracted parasitics in the timer, so every pin so tried then read
+# lower and took a delay cell.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 if {[file exists $root/flow/$level/eco_settings.tcl]} {
   source $root/flow/$level/eco_settings.tcl
 }
@@ -123,31 +133,30 @@ if {![info exists eco_hold_margin]} {
 set stream_hold_target [expr {$eco_hold_margin + 5.0}]
 set hold_sizes {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# A buffer's loads moved to its input net, or back
-proc bypass {inst} {
+# A trial delay cell is taken out again by hand, as in the hold ECO: it is
+# found as the driver of the load pin, since insert_buffer may number the
+# name it is given.
+proc undo_buffer {load} {
+  set iterm [sta::sta_to_db_pin [get_pins $load]]
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   set loads {}
-  foreach load [$output getITerms] {
-    if {[$load getInst] ne $inst} {
-      lappend loads $load
-      $load disconnect
-      $load connect $input
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
     }
   }
-  return [list $output $loads]
-}
-proc restore {bypassed} {
-  lassign $bypassed output loads
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
   }
+  odb::dbNet_destroy $output
 }
 
 set stream_pins [partition_pins u_migrate {^(exp|imp|stream)_}]
-set removed 0
-set merged {}
+set delay_index 0
 set changes {}
 foreach pin $stream_pins {
   set holds {}
@@ -156,26 +165,12 @@ foreach pin $stream_pins {
       lappend holds $inst
     }
   }
-  if {![llength $holds]} {
-    continue
-  }
   set hold_before [pin_slack $pin min]
   set setup_before [pin_slack $pin max]
   set done {}
   foreach inst [lreverse $holds] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set bypassed [bypass $inst]
-    if {[pin_slack $pin min] >= $stream_hold_target} {
-      set input [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy [lindex $bypassed 0]
-      dict set merged [$input getName] $input
-      incr removed
-      lappend done "$name out"
-      continue
-    }
-    restore $bypassed
     foreach size $hold_sizes {
       replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
       if {[pin_slack $pin min] >= $stream_hold_target} {
@@ -187,12 +182,33 @@ foreach pin $stream_pins {
       lappend done "$name $master to $size"
     }
   }
+  if {[pin_slack $pin min] < $stream_hold_target} {
+    set best ""
+    foreach cell $hold_sizes {
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_ports_trial -net_name eco_ports_trial_net
+      set hold [pin_slack $pin min]
+      set setup [pin_slack $pin max]
+      undo_buffer [get_full_name $pin]
+      if {$setup < 10.0} {
+        break
+      }
+      set best $cell
+      if {$hold >= $stream_hold_target} {
+        break
+      }
+    }
+    if {$best ne ""} {
+      insert_buffer -buffer_cell $best -load_pins $pin -buffer_name eco_ports_delay_$delay_index -net_name eco_ports_delay_${delay_index}_net
+      incr delay_index
+      lappend done "$best added"
+    }
+  }
   if {[llength $done]} {
     lappend changes [format "%s: hold %.1f to %.1f ps, setup %.1f to %.1f ps (%s)" [get_full_name $pin] \
       $hold_before [pin_slack $pin min] $setup_before [pin_slack $pin max] [join $done {, }]]
   }
 }
-puts "Port path ECO: $removed hold buffers taken off the [llength $stream_pins] stream inputs of u_migrate, [llength $changes] paths changed"
+puts "Port path ECO: [llength $changes] of the [llength $stream_pins] stream inputs of u_migrate changed, $delay_index delay cells added"
 foreach line $changes {
   puts "  $line"
 }
@@ -263,10 +279,9 @@ puts "Port path ECO: $swapped cells on the reset paths changed"
 report_corners "Timing after the port path changes, joined nets without wires"
 
 # ROUTING THE CHANGES
-# Unchanged cells are locked where they stand, so that only resized cells
-# move. Every net on a resized or moved cell, and every net that a removed
-# buffer joined, loses its wires and is routed again; the rest of the
-# routing stays.
+# Unchanged cells are locked where they stand, so that only new and resized
+# cells move. Every net on a new, resized or moved cell loses its wires and
+# is routed again; the rest of the routing stays.
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
@@ -280,7 +295,7 @@ foreach inst [[block] getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-set changed $merged
+set changed {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
