@@ -108,16 +108,18 @@ global_route -start_incremental
 # On the ninth pass's top, hold repair on global route (35 ps margin) put
 # an HB4 on most stream paths; the routed layout left some of them a few ps
 # under the hold ECO's 10 ps, and its repair then put a second HB4 on each
-# of those (imp_data[73] at +8.8 ps came to +42.8 ps). Here each pin is
-# brought to 5 ps more than eco_hold_margin (10 ps unless the level's ECO
-# settings say otherwise) at both corners in this session's timing, with
-# as little delay as that takes, before the hold ECO sees it:
+# of those (imp_data[73] at +8.8 ps came to +42.8 ps). Here each pin under
+# eco_hold_margin (10 ps unless the level's ECO settings say otherwise) at
+# either corner in this session's timing is brought to 5 ps more than that,
+# with as little delay as that takes, before the hold ECO sees it, and each
+# pin 10 ps or more above that gives up what it has in excess:
 # - each hold buffer (HB*) of the top on the path from the port, the one
 #   furthest from the pin first, takes the smallest size, HB1 to HB4, that
-#   keeps that;
-# - a pin still short of it gets the smallest delay cell, HB1 to HB4, that
-#   brings it there while 10 ps of setup stays, or else the largest that
-#   keeps that setup.
+#   keeps eco_hold_margin and 5 ps;
+# - a pin under eco_hold_margin that is still short of it gets the
+#   smallest delay cell, HB1 to HB4, that brings it there while 10 ps of
+#   setup stays, or else the largest that keeps that setup.
+# The routing of pins that this leaves alone does not change.
 # A new net has no wire yet in this timing, which leaves its hold lower
 # than routed. Taking a hold buffer out altogether was tried first on the
 # ninth pass's ECO database and kept none: a net whose pins change loses
@@ -166,6 +168,10 @@ foreach pin $stream_pins {
     }
   }
   set hold_before [pin_slack $pin min]
+  set short [expr {$hold_before < $eco_hold_margin}]
+  if {!$short && $hold_before < $stream_hold_target + 5.0} {
+    continue
+  }
   set setup_before [pin_slack $pin max]
   set done {}
   foreach inst [lreverse $holds] {
@@ -182,7 +188,7 @@ foreach pin $stream_pins {
       lappend done "$name $master to $size"
     }
   }
-  if {[pin_slack $pin min] < $stream_hold_target} {
+  if {$short && [pin_slack $pin min] < $stream_hold_target} {
     set best ""
     foreach cell $hold_sizes {
       insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_ports_trial -net_name eco_ports_trial_net
