@@ -634,6 +634,21 @@ bank (3 ps in the top) a delay cell of its own where 10 ps of setup stays,
 sizes up the drivers of pins over 300 ps of slew, and routes again only the
 nets whose pins changed.
 
+The top's own timing sees a partition's side of a path through the
+partition's views as it stands, not as its port budget gives it, so a path
+into a partition can take more than the top's share while the top's setup
+stands positive. Ahead of the hold session the top's ECO therefore works on
+two kinds of such path. On the stream paths into ``u_migrate``, hold repair
+on global route puts a hold buffer, and the hold session's repair would put
+a second one on each pin that the routed layout leaves a few ps under its
+10 ps. Each such pin instead gets the smallest delay cell, HB1 to HB4, that
+brings it to 15 ps at both corners while 10 ps of setup stays (or the
+largest that keeps that setup), and a pin with more than 25 ps has its hold
+buffers made as small as 15 ps allows. The reset paths into the partitions,
+long wires over the die behind a few repeaters, take SLVT cells at the
+drive that gives each reset pin the most setup slack. The changed nets are
+routed again.
+
 Power
 -----
 
