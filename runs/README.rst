@@ -511,6 +511,15 @@ DRC count is the detailed router's.
      - not read
      - 0
      - 159,867 (66.0%)
+   * - tenth pass, top ECO with the port path session, make signoff of 6deca75 (record "Tenth pass")
+     - ``ftm_top``
+     - routed, ECO, SIGNOFF PASS
+     - 0.0 (sign-off, SS)
+     - 0.0
+     - +7.7 (sign-off, FF)
+     - not read
+     - 0
+     - 159,867 (66.0%)
 The trial netlist rows come from ``make top-place NUM_CORES=8`` on the main
 build, each level placed on its own floorplan at SS with a 5% derate. The
 top is timed against the partitions' placed views, so its slack leaves out
@@ -532,5 +541,6 @@ The rebuilds of the top on changed views and clock feed, and the ``make
 signoff`` that passed every level on them, have their own, "Seventh
 pass"; the partitions' layouts in that run are the sixth pass's. The walk
 change and the rebuild of every level from an empty build folder have
-their own, "Eighth pass", and the bank's ECO mend with the top built again
-on it its own, "Ninth pass".
+their own, "Eighth pass", the bank's ECO mend with the top built again
+on it its own, "Ninth pass", and the top's port path ECO with the top
+built again from its ECO stage its own, "Tenth pass".
