@@ -172,7 +172,9 @@ pin order. The run ended::
    signoff: 0 failed, 1 open, wall time 4 h 00 min (14420 s), logs in build/signoff-run
 
 ``make handoff -o bank-views -o migrate-views -o top-views`` then built
-its 34 files on the same build.
+its 34 files on the same build. ``make ci`` on a clean clone with an
+empty HOME passed on 85672ce (the flow of 6deca75 and the plan) and on
+933b697 (this record), "ci: 6 passed, 0 failed" each.
 
 Flat timing
 -----------
