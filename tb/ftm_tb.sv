@@ -2331,6 +2331,7 @@ module ftm_tb;
     int         writebacks;
     bit [103:0] row_keys [256];
     bit [103:0] other_keys [4][$];
+    bit [103:0] late_keys [4][2];
     bit [103:0] key;
     if (!$value$plusargs("bank=%d", bank)) bank = 0;
     reset_dut(4);
@@ -2406,6 +2407,53 @@ module ftm_tb;
       finish_walk(2000);
       begin_walk(1);
       finish_walk(2000);
+    end
+    idle(LATENCY + 2);
+
+    // In each bank in turn, a walk of flagged rows during write-backs to that bank in every cycle: to
+    // row 60 from four edges before its WALK_START and in the 16 edges after it, then one to row 200,
+    // then `gap` more to row 60. Each write-back takes the bank's slot, so the re-export pass reads no
+    // row of the bank before row 200's write has reached the macros. Row 200 is then flagged before
+    // the pass has passed it (interface specification, section Walk and export), and the walk must
+    // re-export rows 60 and 200 of that bank and no other row, for every gap. With no gap, the pass
+    // reads row 60 in the cycle after row 200's write, the bank's first free slot. The other banks
+    // first get one entry in rows 60 and 200, and a walk of flagged rows clears the flags that these
+    // imports set.
+    for (int b = 0; b < 4; b++) begin
+      if (b == bank) begin
+        late_keys[b][0] = row_keys[60];
+        late_keys[b][1] = row_keys[200];
+      end else begin
+        late_keys[b][0] = key_for_bucket(4 * 60 + b);
+        late_keys[b][1] = key_for_bucket(4 * 200 + b);
+        queue_import(make_record(late_keys[b][0], 4'(1 + random_below(15)), 12'd10, random_action()), 0);
+        queue_import(make_record(late_keys[b][1], 4'(1 + random_below(15)), 12'd10, random_action()),
+                     b == ((bank == 3) ? 2 : 3));
+      end
+    end
+    wait_imports(2000);
+    idle(20);
+    begin_walk(1);
+    finish_walk(2000);
+    for (int b = 0; b < 4; b++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        lookup_now(late_keys[b][0]);
+        lookup_now(late_keys[b][1]);
+        for (int i = 0; i < 4; i++) writeback_now(late_keys[b][0], next_state(late_keys[b][0]), 0);
+        send(make_config(7, 32'd1));
+        for (int i = 0; i < 16; i++) writeback_now(late_keys[b][0], next_state(late_keys[b][0]), 0);
+        writeback_now(late_keys[b][1], next_state(late_keys[b][1]), 0);
+        for (int i = 0; i < gap; i++) writeback_now(late_keys[b][0], next_state(late_keys[b][0]), 0);
+        watch_bucket = 4 * 200 + b;
+        watch_way = way_of(late_keys[b][1]);
+        watch_seen = -1;
+        finish_walk(2000);
+        watch_bucket = -1;
+        if (watch_seen < 0) fail($sformatf("bank %0d gap %0d: row 200, flagged before the pass, not re-exported",
+                                           b, gap));
+        if (last_walk_rows != 2) fail($sformatf("bank %0d gap %0d: %0d rows re-exported, two were flagged",
+                                                b, gap, last_walk_rows));
+      end
     end
     idle(LATENCY + 2);
   endtask
