@@ -51,7 +51,9 @@ signoff/ftm_top.toml --only bench`` passes on the same commit.
        at one operation per cycle, a quarter to each bank; write-backs to
        every row of one bank ahead of its main pass, which flag no row, and
        a write-back at each distance from four edges before to four after a
-       WALK_START of flagged rows
+       WALK_START of flagged rows; in each bank, a walk of flagged rows
+       during a write-back in every cycle whose last write flags a row above
+       the pass's first row zero to three cycles before the pass reads it
    * - ``scrub``
      - idle entries across a stamp wrap at short ticks
    * - ``parity``
@@ -112,11 +114,11 @@ below and 34 is a clearing guard of the bank's walk slot. Three are in the
 new walk logic:
 
 - 28, one bit of the late-set row inverted, and 104, the late set's range
-  compare stuck at 0, have no test yet: a flag set in the cycle before a
-  re-export move, on a row between the cursor and the search's row, is
-  passed over and stays for the next walk. The bench cannot see the
-  cursor, so it accepts a row updated during a walk either in that walk
-  or in the next.
+  compare stuck at 0, which the ``reexport`` run now catches (below): a
+  flag set in the cycle before a re-export move, on a row between the
+  cursor and the search's row, is passed over or sends the cursor to a row
+  that is not flagged. The bench's walk check cannot see the cursor, so it
+  accepts a row updated during a walk either in that walk or in the next.
 - 31, the flag clear inverted in one row's copy, which no port shows, by
   reasoning on the RTL: that row's flag is cleared while the cursor waits
   on it for its read, which reads the row anyway, and an update in the
@@ -164,6 +166,30 @@ the walk that the ``reexport`` run now catches:
 With these cases the bank's check (``signoff run signoff/ftm_bank.toml
 --only mutants``) catches 27 of 30, up from 25 (one of the three left is
 equivalent), and still 15 of 20 in control logic.
+
+A late flag in the re-export pass. The late-set register of
+``ftm_bank_walk`` carries a flag set in the cycle before a cursor move into
+that move, since the registered search sees it only a cycle later. With its
+load left out (``last_set`` never set), every run of the bench of commit
+1eed83a passed (Verilator, seed 1), and the top's mutants 28 and 104 above
+survived it. The ``reexport`` run now starts, in each bank in turn, a walk
+of flagged rows while write-backs take the bank's slot in every cycle: to
+row 60 from four edges before the WALK_START and in the 16 edges after it,
+then one to row 200, then zero to three more to row 60. The pass can read
+no row of the bank before row 200's write, so row 200 is flagged before the
+pass has passed it (interface specification, section Walk and export), and
+the walk must re-export rows 60 and 200 and no other row. With no
+write-back after row 200's, the pass reads row 60 in the next cycle, the
+bank's first free slot (seen in a one-off run that printed the walk's slot
+use). The run was seen to fail in every bank at that gap on a copy of the
+RTL with the load left out in every bank (seeds 1 and 2), to fail on copies
+with the range compare stuck at 0 and with bit 4 of the late-set row
+inverted, and to pass on the RTL. ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants`` on commit 640b330 then read, at the
+top, 27 of 30 and 19 of 20 (survivors 27, 31 and 34, and 97 in the control
+draw; 28 and 104 caught by the ``reexport`` run), in the bank 27 of 30 and
+15 of 20 and in the migration partition 29 of 30 and 19 of 20, with the
+eighth pass's survivors in both.
 
 Survivors that no port can show, by reasoning on the RTL and not by proof:
 
